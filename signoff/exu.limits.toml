@@ -79,3 +79,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_macs_per_sample"
 min = 4800
+
+# Outline from RTL freeze: 47% utilization of the rows before spare cells, at
+# the standard-cell area of the first signed-off layout
+[[goal]]
+figure = "die_area_um2"
+max = 2367000
