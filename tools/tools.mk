@@ -62,3 +62,14 @@ reset-check: checks/reset_x_tb.sv $(RTL_FILES) $(CLOCK_GATE_MODEL) $(DESIGN)
 
 reset-check-netlist: checks/reset_x_tb.sv $(CHECK_NETLIST)
 	$(call reset_sim,reset-check-netlist,-nospecify $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST))
+
+# Require the installed design tools
+REQUIRED_TOOLS := signoff $(GATESYN) $(PNR) $(EQCHECK) $(SIM) verilator openroad klayout
+
+tools-check:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  if ! command -v $$tool >/dev/null; then echo "tools-check: FAIL, $$tool is not installed"; exit 1; fi; \
+	done
+	@echo "tools-check: PASS, $(REQUIRED_TOOLS)"
+
+.PHONY: tools-check
