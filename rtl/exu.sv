@@ -382,9 +382,23 @@ module exu
   logic        imem_rvalid;
   logic        xmem_rvalid;
   logic        ymem_rvalid;
-  logic [31:0] imem_rdata;
-  logic [31:0] xmem_rdata;
-  logic [31:0] ymem_rdata;
+  logic [31:0] imem_rdata_low;
+  logic [31:0] imem_rdata_high;
+  logic [31:0] xmem_rdata_low;
+  logic [31:0] xmem_rdata_high;
+  logic [31:0] ymem_rdata_low;
+  logic [31:0] ymem_rdata_high;
+  logic [31:0] mem_rdata;
+
+  // Merge AXI read data on each side of the IMEM stack before it crosses.
+  // The lower bank pairs and IMEM macro 1 sit south of it, the upper pairs
+  // and IMEM macro 0 north of it, near the AXI slave.
+  (* keep *) logic [31:0] mem_rdata_south;
+  (* keep *) logic [31:0] mem_rdata_north;
+
+  assign mem_rdata_south = xmem_rdata_low | ymem_rdata_low | imem_rdata_high;
+  assign mem_rdata_north = xmem_rdata_high | ymem_rdata_high | imem_rdata_low;
+  assign mem_rdata       = mem_rdata_south | mem_rdata_north;
 
   exu_axi_slave u_axi (
     .clk           (core_clk),
@@ -433,69 +447,70 @@ module exu
     .imem_rvalid   (imem_rvalid),
     .xmem_rvalid   (xmem_rvalid),
     .ymem_rvalid   (ymem_rvalid),
-    .imem_rdata    (imem_rdata),
-    .xmem_rdata    (xmem_rdata),
-    .ymem_rdata    (ymem_rdata)
+    .mem_rdata     (mem_rdata)
   );
 
   // Memories
 
   exu_imem u_imem (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .mem_rst_n    (core_mem_rst_n),
-    .scan_en      (scan_en),
-    .fetch_en     (fetch_en),
-    .fetch_addr   (fetch_addr),
-    .fetch_bundle (fetch_bundle),
-    .axi_req      (imem_req),
-    .axi_we       (mem_we),
-    .axi_addr     (mem_addr),
-    .axi_wdata    (mem_wdata),
-    .axi_strb     (mem_strb),
-    .axi_ack      (imem_ack),
-    .axi_rvalid   (imem_rvalid),
-    .axi_rdata    (imem_rdata)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .mem_rst_n      (core_mem_rst_n),
+    .scan_en        (scan_en),
+    .fetch_en       (fetch_en),
+    .fetch_addr     (fetch_addr),
+    .fetch_bundle   (fetch_bundle),
+    .axi_req        (imem_req),
+    .axi_we         (mem_we),
+    .axi_addr       (mem_addr),
+    .axi_wdata      (mem_wdata),
+    .axi_strb       (mem_strb),
+    .axi_ack        (imem_ack),
+    .axi_rvalid     (imem_rvalid),
+    .axi_rdata_low  (imem_rdata_low),
+    .axi_rdata_high (imem_rdata_high)
   );
 
   exu_dmem u_xmem (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .mem_rst_n  (core_mem_rst_n),
-    .scan_en    (scan_en),
-    .core_en    (x_en),
-    .core_we    (x_we),
-    .core_addr  (x_addr),
-    .core_wdata (x_wdata),
-    .core_rdata (x_rdata),
-    .axi_req    (xmem_req),
-    .axi_we     (mem_we),
-    .axi_addr   (mem_addr),
-    .axi_wdata  (mem_wdata),
-    .axi_strb   (mem_strb),
-    .axi_ack    (xmem_ack),
-    .axi_rvalid (xmem_rvalid),
-    .axi_rdata  (xmem_rdata)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .mem_rst_n      (core_mem_rst_n),
+    .scan_en        (scan_en),
+    .core_en        (x_en),
+    .core_we        (x_we),
+    .core_addr      (x_addr),
+    .core_wdata     (x_wdata),
+    .core_rdata     (x_rdata),
+    .axi_req        (xmem_req),
+    .axi_we         (mem_we),
+    .axi_addr       (mem_addr),
+    .axi_wdata      (mem_wdata),
+    .axi_strb       (mem_strb),
+    .axi_ack        (xmem_ack),
+    .axi_rvalid     (xmem_rvalid),
+    .axi_rdata_low  (xmem_rdata_low),
+    .axi_rdata_high (xmem_rdata_high)
   );
 
   exu_dmem u_ymem (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .mem_rst_n  (core_mem_rst_n),
-    .scan_en    (scan_en),
-    .core_en    (y_en),
-    .core_we    (y_we),
-    .core_addr  (y_addr),
-    .core_wdata (y_wdata),
-    .core_rdata (y_rdata),
-    .axi_req    (ymem_req),
-    .axi_we     (mem_we),
-    .axi_addr   (mem_addr),
-    .axi_wdata  (mem_wdata),
-    .axi_strb   (mem_strb),
-    .axi_ack    (ymem_ack),
-    .axi_rvalid (ymem_rvalid),
-    .axi_rdata  (ymem_rdata)
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .mem_rst_n      (core_mem_rst_n),
+    .scan_en        (scan_en),
+    .core_en        (y_en),
+    .core_we        (y_we),
+    .core_addr      (y_addr),
+    .core_wdata     (y_wdata),
+    .core_rdata     (y_rdata),
+    .axi_req        (ymem_req),
+    .axi_we         (mem_we),
+    .axi_addr       (mem_addr),
+    .axi_wdata      (mem_wdata),
+    .axi_strb       (mem_strb),
+    .axi_ack        (ymem_ack),
+    .axi_rvalid     (ymem_rvalid),
+    .axi_rdata_low  (ymem_rdata_low),
+    .axi_rdata_high (ymem_rdata_high)
   );
 
   // Streams

@@ -54,9 +54,7 @@ module exu_axi_slave (
   input  logic        imem_rvalid,
   input  logic        xmem_rvalid,
   input  logic        ymem_rvalid,
-  input  logic [31:0] imem_rdata,
-  input  logic [31:0] xmem_rdata,
-  input  logic [31:0] ymem_rdata
+  input  logic [31:0] mem_rdata
 );
 
   localparam logic [1:0] BURST_FIXED = 2'b00;
@@ -369,17 +367,9 @@ module exu_axi_slave (
   assign return_valid = imem_rvalid || xmem_rvalid || ymem_rvalid || error_return_q;
   assign return_last  = return_left_q == 8'd0;
 
-  always_comb begin
-    if (xmem_rvalid) begin
-      return_data = xmem_rdata;
-    end else if (ymem_rvalid) begin
-      return_data = ymem_rdata;
-    end else if (imem_rvalid) begin
-      return_data = imem_rdata;
-    end else begin
-      return_data = '0;
-    end
-  end
+  // Take the memories' read data, which is zero unless a memory returns a
+  // word, and zero on an error return.
+  assign return_data = mem_rdata;
 
   // R output register with one skid place
   always_ff @(posedge clk or negedge rst_n) begin

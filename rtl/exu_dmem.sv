@@ -19,7 +19,8 @@ module exu_dmem (
   input  logic [3:0]  axi_strb,
   output logic        axi_ack,
   output logic        axi_rvalid,
-  output logic [31:0] axi_rdata
+  output logic [31:0] axi_rdata_low,
+  output logic [31:0] axi_rdata_high
 );
 
   logic [3:0]  core_hit;
@@ -135,7 +136,14 @@ module exu_dmem (
     core_bank_e4_q <= core_bank_e3_q;
   end
 
-  assign core_rdata = capture[core_bank_e4_q];
+  // Select within each bank pair first, so that each pair's choice stays in
+  // the channel between its two banks and one word crosses to the core.
+  (* keep *) logic [31:0] core_rdata_low;
+  (* keep *) logic [31:0] core_rdata_high;
+
+  assign core_rdata_low  = core_bank_e4_q[0] ? capture[1] : capture[0];
+  assign core_rdata_high = core_bank_e4_q[0] ? capture[3] : capture[2];
+  assign core_rdata      = core_bank_e4_q[1] ? core_rdata_high : core_rdata_low;
 
   // Track AXI reads to their capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,6 +161,15 @@ module exu_dmem (
   end
 
   assign axi_rvalid = axi_read_q[2];
-  assign axi_rdata  = capture[axi_bank_q[2]];
+
+  // Return AXI data from each bank pair, and zero from a pair that has none,
+  // so that the top merges the pairs of all memories with an OR.
+  logic axi_return_low;
+  logic axi_return_high;
+
+  assign axi_return_low  = axi_read_q[2] && !axi_bank_q[2][1];
+  assign axi_return_high = axi_read_q[2] && axi_bank_q[2][1];
+  assign axi_rdata_low   = axi_return_low ? (axi_bank_q[2][0] ? capture[1] : capture[0]) : '0;
+  assign axi_rdata_high  = axi_return_high ? (axi_bank_q[2][0] ? capture[3] : capture[2]) : '0;
 
 endmodule

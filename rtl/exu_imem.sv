@@ -17,7 +17,8 @@ module exu_imem (
   input  logic [3:0]   axi_strb,
   output logic         axi_ack,
   output logic         axi_rvalid,
-  output logic [31:0]  axi_rdata
+  output logic [31:0]  axi_rdata_low,
+  output logic [31:0]  axi_rdata_high
 );
 
   logic        axi_accept;
@@ -121,15 +122,10 @@ module exu_imem (
 
   end
 
-  // Return AXI read data
-  always_comb begin
-    axi_rdata = '0;
-    for (int w = 0; w < 4; w++) begin
-      if (capture_lane_q[w]) begin
-        axi_rdata = capture[w];
-      end
-    end
-  end
+  // Return AXI read data from each macro's words, and zero from a macro that
+  // has none, so that the top merges them with the data memories' pairs.
+  assign axi_rdata_low  = ({32{capture_lane_q[0]}} & capture[0]) | ({32{capture_lane_q[1]}} & capture[1]);
+  assign axi_rdata_high = ({32{capture_lane_q[2]}} & capture[2]) | ({32{capture_lane_q[3]}} & capture[3]);
 
   assign axi_rvalid = |capture_lane_q;
 
