@@ -1,17 +1,21 @@
 # Global-route adjustments
 
-# Find the canyons
+# Find the canyons, with the mouths that are kept free of cells
 source flow/canyons.tcl
 lassign [canyon_boxes] west_canyon east_canyon
-lassign $west_canyon west_column canyon_low stack_west canyon_high
-lassign $east_canyon stack_east - east_column
+set canyon_low [expr {[lindex $west_canyon 1] - $mouth_depth}]
+set canyon_high [expr {[lindex $west_canyon 3] + $mouth_depth}]
+set west_column [expr {[lindex $west_canyon 0] - $mouth_margin}]
+set stack_west [expr {[lindex $west_canyon 2] + $mouth_margin}]
+set stack_east [expr {[lindex $east_canyon 0] - $mouth_margin}]
+set east_column [expr {[lindex $east_canyon 2] + $mouth_margin}]
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set die_ux [expr {[$die xMax] / double($dbu)}]
 set die_uy [expr {[$die yMax] / double($dbu)}]
 
-# Open Metal2 in the canyons to the light adjustment of the upper layers.
-# The canyons hold no cells, so nothing there needs Metal2 for pin access,
+# Open Metal2 in the canyons and their mouths to the light adjustment of the
+# upper layers. They hold no cells, so nothing there needs Metal2 for pin access,
 # and their vertical tracks are all that joins the north of the block to the
 # rest. The router rounds each gcell's tracks down after every cut, so the
 # cut outside is taken 0.02 short to land on the core's own track count.

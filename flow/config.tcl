@@ -35,13 +35,20 @@ set macro_halo 10.0
 set channel_width 80.0
 set axi_band_height 100.0
 set channel_end_length 120.0
+set mouth_depth 40.0
+set mouth_margin 20.0
 
 # The bank columns stand flush with the east and west die edges, so that the
-# margins go to the canyons beside the IMEM stack. The canyons are 78 um
-# rather than the 80 um of the bank channels, because 80 um takes
-# utilization below 44% after global placement.
+# margins go to the canyons beside the IMEM stack. Each canyon is as wide as
+# the nets that cross its south end need in vertical tracks, with a margin.
+# The demand is the larger canyon's in the global route of the placement,
+# and Metal2 and Metal4 at the canyon adjustment of 0.05 give 3.96 tracks a
+# micron (see the plan, Sizes).
 set side_margin 0.0
-set canyon_width 78.0
+set canyon_demand 238
+set canyon_tracks_per_um 3.96
+set canyon_margin 0.12
+set canyon_width [expr {ceil($canyon_demand * (1 + $canyon_margin) / $canyon_tracks_per_um / $site_width) * $site_width}]
 
 # Pins
 set pin_layers_vertical {Metal2 Metal4}
@@ -64,8 +71,8 @@ set sram_strap_offset 5.0
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 set top_supply_layer TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set canyon_adjustments {Metal2 0.15}
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.05 Metal5 0.15}
+set canyon_adjustments {Metal2 0.05}
 
 # Placement
 set place_density 0.62
@@ -96,7 +103,11 @@ set spare_flop sg13g2_sdfrbpq_1
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_hot_spots {
-  mac0 {g_mac??0??.u_slot.e3_acc* g_mac??0??.u_slot.e4_*} core_clk
-  mac1 {g_mac??1??.u_slot.e3_acc* g_mac??1??.u_slot.e4_*} core_clk
-  ring {u_ring.*} ring_clk
+  mac0 {g_mac??0??.u_slot.e3_acc??[0-9]???_DFF* g_mac??0??.u_slot.e3_acc??1[0-9]???_DFF* g_mac??0??.u_slot.e3_acc??2[0-3]???_DFF* g_mac??0??.u_slot.round_carry_in*} core_clk share
+  mac1 {g_mac??1??.u_slot.e3_acc??[0-9]???_DFF* g_mac??1??.u_slot.e3_acc??1[0-9]???_DFF* g_mac??1??.u_slot.e3_acc??2[0-3]???_DFF* g_mac??1??.u_slot.round_carry_in*} core_clk share
+  ring {u_ring.*} ring_clk share
+  sat0 {net:g_mac??0??.u_slot.sat_event} core_clk 1
+  sat1 {net:g_mac??1??.u_slot.sat_event} core_clk 1
+  sat2 {net:u_slot2.sat_event} core_clk 1
+  sat3 {net:u_slot3.sat_event} core_clk 1
 }

@@ -52,7 +52,7 @@ set die_width [expr {max($width_by_area, $width_by_macros, $width_by_stack)}]
 # Snap the core to whole sites and rows
 set core_width [expr {ceil(($die_width - 2 * $side_margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $side_margin}]
-set core_height [expr {ceil(($die_width / $aspect_ratio - 2 * $core_margin) / $row_height) * $row_height}]
+set core_height [expr {round(($die_width / $aspect_ratio - 2 * $core_margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: outline %.2f x %.2f um (by area %.0f, by macros %.0f, by stack %.0f)" \
   $die_width $die_height $width_by_area $width_by_macros $width_by_stack]

@@ -86,3 +86,13 @@ foreach {low high} [list $stack_west [expr {$stack_west + $channel_end_length}] 
   [expr {$stack_east - $channel_end_length}] $stack_east] {
   create_blockage -region [list $low $channel_low $high $channel_high] -soft
 }
+
+# Keep cells out of the canyons' mouths, where the wires leaving a canyon
+# turn toward their pins and need every track
+foreach canyon $canyons {
+  lassign $canyon low_x low_y high_x high_y
+  create_blockage -region [list [expr {$low_x - $mouth_margin}] [expr {$low_y - $mouth_depth}] \
+    [expr {$high_x + $mouth_margin}] $low_y]
+  create_blockage -region [list [expr {$low_x - $mouth_margin}] $high_y \
+    [expr {$high_x + $mouth_margin}] [expr {$high_y + $mouth_depth}]]
+}

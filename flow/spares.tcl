@@ -116,7 +116,15 @@ set unit_area [master_area [$db findMaster $spare_flop]]
 foreach master [concat $spare_gates $spare_diode] {
   set unit_area [expr {$unit_area + [master_area [$db findMaster $master]]}]
 }
-set spot_count [expr {[llength $spare_hot_spots] / 3}]
+set spot_count 0
+set fixed_units 0
+foreach {spot_name patterns clock spot_units} $spare_hot_spots {
+  if {$spot_units eq "share"} {
+    incr spot_count
+  } else {
+    incr fixed_units $spot_units
+  }
+}
 
 # Measure how much of each grid tile the rows cover
 set columns [expr {int(ceil(($core_ux - $core_lx) / $spare_pitch))}]
@@ -145,7 +153,7 @@ foreach row [$block getRows] {
 # Keep a cluster in every tile with rows. Where the grid would take more than
 # its share of the budget, drop the clusters of the tiles with the fewest rows,
 # whose rows the neighbouring clusters still reach.
-set grid_budget [expr {$budget - $spot_count * $spare_min_units * $unit_area}]
+set grid_budget [expr {$budget - ($spot_count * $spare_min_units + $fixed_units) * $unit_area}]
 set gate_area [master_area [$db findMaster $spare_tie_low]]
 foreach master [concat $spare_gates $spare_diode] {
   set gate_area [expr {$gate_area + [master_area [$db findMaster $master]]}]
@@ -184,12 +192,14 @@ puts [format "spares: %d grid clusters of %d tiles with rows, at %.1f x %.1f um,
   $grid_clusters [dict size $coverage] $step_x $step_y $grid_area]
 
 # Share the rest of the budget among the dense clusters
-set units [expr {max($spare_min_units, int(($budget - $grid_area) / $spot_count / $unit_area))}]
+set units [expr {max($spare_min_units, int(($budget - $grid_area - $fixed_units * $unit_area) / $spot_count / $unit_area))}]
 
-# Put dense clusters around the MAC writebacks and the ring logic.
-# Ring clusters alternate ring_clk and core_clk flops, so that both ends of a
-# new ring register and its status flag are there.
-foreach {spot_name patterns clock} $spare_hot_spots {
+# Put dense clusters around the MAC round stages, the drivers of each slot's
+# saturation net and the ring logic. A pattern names instances, or with
+# net: the driver of a net. Ring clusters alternate ring_clk and core_clk
+# flops, so that both ends of a new ring register and its status flag are
+# there.
+foreach {spot_name patterns clock spot_units} $spare_hot_spots {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -204,13 +214,32 @@ foreach {spot_name patterns clock} $spare_hot_spots {
       }
     }
   }
+  foreach pattern $patterns {
+    if {![string match net:* $pattern]} {
+      continue
+    }
+    foreach net [$block getNets] {
+      if {![string match [string range $pattern 4 end] [$net getName]]} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [[$iterm getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+    }
+  }
   if {$count == 0} {
     error "spares: no instance matches $patterns for $spot_name"
   }
   set centre_x [expr {$sum_x / $count / $dbu}]
   set centre_y [expr {$sum_y / $count / $dbu}]
-  puts [format "spares: %s around %.0f %.0f from %d cells, %d units" $spot_name $centre_x $centre_y $count $units]
-  for {set unit 0} {$unit < $units} {incr unit} {
+  set spot_unit_count [expr {$spot_units eq "share" ? $units : $spot_units}]
+  puts [format "spares: %s around %.0f %.0f from %d cells, %d units" $spot_name $centre_x $centre_y $count $spot_unit_count]
+  for {set unit 0} {$unit < $spot_unit_count} {incr unit} {
     set offset_x [expr {(($unit % 3) - 1) * 25.0}]
     set offset_y [expr {($unit / 3) * 2 * $row_height * (($unit / 3) % 2 ? -1 : 1)}]
     set spot [row_spot [expr {$centre_x + $offset_x}] [expr {$centre_y + $offset_y}] 60.0]
