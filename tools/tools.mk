@@ -25,7 +25,8 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(DESIGN)
 # Equivalence of a netlist with the RTL
 # The checker refuses a path through a link, so it runs in the build folder's
 # real path, with its inputs one folder below.
-EQUIV_RUN = $(shell readlink -f $(BUILD))/eqcheck
+EQUIV_RUN_NAME ?= eqcheck
+EQUIV_RUN = $(shell readlink -f $(BUILD))/$(EQUIV_RUN_NAME)
 EQUIV_WALL_S := 3600
 
 equiv: $(EQUIV_NETLIST) $(RTL_FILES) tools/eqcheck_job.py tools/eqcheck_job.yaml.in
