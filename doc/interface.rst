@@ -636,7 +636,7 @@ Control bytes:
    * - C0
      - 7:4
      - 
-     - reserved for revision A1 (clear of each slot's saturation flag), write 0
+     - reserved, write 0. Revision A1 clears the saturation flags with them (see Revision A1)
    * - C1
      - 7:0
      - ``START``\ [7:0]
@@ -678,7 +678,7 @@ Status bytes:
    * - C0
      - 7:4
      - 
-     - reserved for revision A1 (saturation flag of slots 0 to 3), read 0
+     - read 0. Revision A1 shows the saturation flags here (see Revision A1)
    * - C1
      - 7:0
      - ``PC``\ [7:0]
@@ -760,3 +760,169 @@ same reset clears, so that reset skew between the two ends of a handshake
 cannot load a word.
 
 In ``scan_mode`` both resets are taken straight from their ports.
+
+Revision A1
+-----------
+
+Revision A1 is a metal-only respin of the design on this page. It changes
+the rounding of MAC results and adds a sticky saturation flag for each slot.
+Everything else on this page holds for revision A1 as written.
+
+Rounding
+~~~~~~~~
+
+In revision A1 every MAC operation rounds its accumulator half to even
+instead of half up. The value is still shifted right arithmetically by 23
+bits, then saturated to the signed 24-bit range and sign-extended to 32
+bits, and the accumulator itself is still never saturated. Only the carry
+that is added at bit 23 changes. Of the 56-bit accumulator, take bit 23 as
+the kept bit, bit 22 as the half bit and the OR of bits 21:0 as the sticky
+bit. 1 is added at bit 23 when the half bit is 1 and either the sticky bit or
+the kept bit is 1.
+
+A value that lies exactly halfway between two results (bits 22:0 are 1
+followed by zeros) therefore goes to the even one, and every other value to
+the nearer one. The rule is the same for negative accumulators in two's
+complement, where the kept bit belongs to the value rounded down. It holds
+in both MAC slots and for ``MAC``, ``MSU``, ``MPY`` and ``MOVA`` alike.
+Saturation follows the rounding, so a tie just below 2\ :sup:`23` can round
+up into saturation.
+
+The table gives the accumulator divided by 2\ :sup:`23`, so that 2.5 stands
+for 5 x 2\ :sup:`22`, and ε for bit 0 of the accumulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - accumulator
+     - case
+     - revision A0
+     - revision A1
+     - sets ``SAT``
+   * - 2.5
+     - tie, even kept bit
+     - 3
+     - 2
+     - no
+   * - 3.5
+     - tie, odd kept bit
+     - 4
+     - 4
+     - no
+   * - -2.5
+     - tie, odd kept bit (rounded down it is -3)
+     - -2
+     - -2
+     - no
+   * - -3.5
+     - tie, even kept bit
+     - -3
+     - -4
+     - no
+   * - 2.5 + ε
+     - just above a tie
+     - 3
+     - 3
+     - no
+   * - 3.5 - ε
+     - just below a tie
+     - 3
+     - 3
+     - no
+   * - -3.5 + ε
+     - just above a tie
+     - -3
+     - -3
+     - no
+   * - 2.75
+     - only bit 21 below the half bit
+     - 3
+     - 3
+     - no
+   * - 8,388,606.5
+     - tie below the limit, even kept bit
+     - 8,388,607
+     - 8,388,606
+     - no
+   * - 8,388,607.5
+     - tie that saturates
+     - 8,388,607
+     - 8,388,607
+     - yes
+   * - -8,388,608.5
+     - tie that rounds up to the limit
+     - -8,388,608
+     - -8,388,608
+     - no
+   * - -8,388,609.5
+     - tie that saturates
+     - -8,388,608
+     - -8,388,608
+     - yes
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+Each slot s has a sticky flag ``SAT``\ [s] in the core. It is set when a
+result that slot s puts into B(s,0) was clipped by saturation: ``ADDS``,
+``SUBS``, ``ADDSI``, ``SUBSI`` and ``SAT24`` in every slot, and in slots 0
+and 1 also a MAC operation whose rounded value was saturated. It does not
+matter whether the result is also written into the file, so a dead write
+sets the flag too. A 1-cycle result that is discarded because a 4-cycle
+result completes in the same slot in the same cycle (see Conflicts) does not
+set it. The flag is set at the ``core_clk`` edge that loads the result into
+B(s,0).
+
+You read the flags in status byte C0 and clear them through control byte
+C0. A clear is write-one-to-clear: every control word that reaches the core
+with bit 4 + s at 1 clears ``SAT``\ [s], and a bit written 0 leaves its flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bit
+     - name
+     - function
+   * - status C0
+     - 4 + s, s = 0 to 3
+     - ``SAT``\ [s]
+     - sticky: a result of slot s was saturated
+   * - control C0
+     - 4 + s, s = 0 to 3
+     - ``SAT_CLEAR``\ [s]
+     - 1: clear ``SAT``\ [s]. 0: leave it
+
+Each flag follows these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a saturated result of slot s
+     - ``SAT``\ [s] is set
+   * - a control word with ``SAT_CLEAR``\ [s] = 1 reaches the core
+     - ``SAT``\ [s] is cleared
+   * - a saturation in the ``core_clk`` cycle in which that clear arrives
+     - the flag stays set
+   * - ``CLEAR`` = 1
+     - the flags stay as they are
+   * - ``SAT_CLEAR`` bits at 1
+     - ``COLLIDE``, ``WPORT``, ``IN_EMPTY`` and ``OUT_FULL`` stay as they are
+   * - core reset
+     - the flags are cleared. The ring side keeps the last status word until the next one arrives, which then reads the flags as 0
+   * - ring reset alone
+     - the flags keep their state in the core. Status reads 0 until the next status word arrives, about 4 ring cycles after the release, and from then on shows the flags again
+
+With both clocks at speed, a capture 12 or more ring cycles after the
+``ring_update`` that clears a flag reads it cleared, unless a saturation has
+set it again since. A saturation is visible to a capture 8 or more ring
+cycles after it. These follow from the 4 ring cycles that a control word
+takes and the 8 ring cycles by which status may lag (see Register ring).
+
+Note that updates merged while a word is in transit act as the last word
+written, as they do for ``CLEAR``. A clear followed by an update with the
+bit at 0, both written before the first word was acknowledged, is lost. Keep
+the bit at 1 in the updates that follow until you have read the flag as
+cleared, or write the bit at 0 only after that.
