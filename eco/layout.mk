@@ -1,0 +1,53 @@
+# Revision A1 layout, a metal-only change of the routed A0 database
+
+A1_FLOW_DIR := $(BUILD)/a1/flow
+A1_START := $(FLOW_DIR)/6_final.odb
+A1_SCRIPTS := flow/eco_a1.tcl flow/eco_round.tcl flow/eco_flags.tcl
+
+# Spares, routing of the changed nets, netlist and parasitics
+# The script stops before it writes anything if a spare is out of reach, the
+# router leaves a violation, or any cell was added, moved or resized.
+$(A1_FLOW_DIR)/6_final.odb: $(A1_START) $(FLOW_COMMON) flow/corners.tcl flow/adjustments.tcl flow/canyons.tcl \
+  $(A1_SCRIPTS)
+	mkdir -p $(A1_FLOW_DIR)
+	ECO_START=$(A1_START) ECO_THREADS=$(THREADS) FLOW_DIR=$(A1_FLOW_DIR) FLOW_SDC=$(FLOW_SDC) \
+	  $(PNR_RUN) flow/eco_a1.tcl 2>&1 | tee $(A1_FLOW_DIR)/eco.log
+$(A1_FLOW_DIR)/final.def $(A1_FLOW_DIR)/final.v $(A1_FLOW_DIR)/final.spef: $(A1_FLOW_DIR)/6_final.odb ;
+
+# Merged GDS
+$(A1_FLOW_DIR)/final.gds: $(A1_FLOW_DIR)/final.def flow/stream_gds.py
+	klayout -b -r flow/stream_gds.py -rd top=$(TOP) -rd def_file=$< -rd gds_file=$@ \
+	  -rd macros="$(MACROS)" > $(A1_FLOW_DIR)/stream.log 2>&1 || { tail -5 $(A1_FLOW_DIR)/stream.log; exit 1; }
+	@grep '^stream:' $(A1_FLOW_DIR)/stream.log
+
+a1-layout: $(A1_FLOW_DIR)/final.gds $(A1_FLOW_DIR)/final.spef
+	@grep -h '^eco: took\|^eco: [0-9]* routing\|^eco: [0-9]* cells' $(A1_FLOW_DIR)/eco.log
+
+clean-a1-layout:
+	rm -rf $(A1_FLOW_DIR)
+
+
+# Synthesis of the A1 RTL, the reference of the sign-off equivalence
+# The rule stands only outside the synthesis of the A1 RTL itself, where
+# tools/tools.mk gives this netlist its own rule.
+A1_SYNTH_DIR := $(A1_DIR)/synth
+
+ifneq ($(SYNTH_DIR),$(A1_SYNTH_DIR))
+$(A1_SYNTH_DIR)/exu_synth.v: $(A1_DESIGN) tools/synth.tcl $(SDC_FILES)
+	$(MAKE) --no-print-directory synth DESIGN=$(A1_DESIGN) SYNTH_DIR=$(A1_SYNTH_DIR)
+endif
+
+a1-synth: $(A1_SYNTH_DIR)/exu_synth.v
+
+# Equivalence of the A1 layout netlist with the A1 RTL
+# The netlist is proved from a copy, so that the proof's own make, which reads
+# the A1 sources as its design, never reaches the layout rules of A0.
+A1_EQUIV_NETLIST := $(A1_DIR)/equiv/final.v
+
+a1-equiv: $(A1_FLOW_DIR)/final.v $(A1_SYNTH_DIR)/exu_synth.v
+	mkdir -p $(dir $(A1_EQUIV_NETLIST))
+	cp $(A1_FLOW_DIR)/final.v $(A1_EQUIV_NETLIST)
+	$(MAKE) --no-print-directory equiv DESIGN=$(A1_DESIGN) SYNTH_DIR=$(A1_SYNTH_DIR) \
+	  EQUIV_NETLIST=$(A1_EQUIV_NETLIST) EQUIV_RUN_NAME=equiv_a1
+
+.PHONY: a1-layout clean-a1-layout a1-synth a1-equiv
