@@ -210,7 +210,7 @@ scan-check: $(CHECK_NETLIST) checks/scan_shift.py checks/scan_shift_tb.sv $(CLOC
 	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan \
 	  --jobs $(CHECK_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan/check.log
 
-OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check
+OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival
 
 own-checks:
 	@passed=0; failed=0; \
@@ -224,18 +224,39 @@ own-checks:
 
 .PHONY: scan-check reset-check reset-check-netlist own-checks
 
-# Whole sign-off from the RTL to GDS
-# Detailed routing is allowed to start on the remaining global-route overflow,
-# which it closes with no violations (see runs/README.rst).
+# Whole sign-off from the RTL to GDS, of both revisions
+# Every step runs even after one fails, and the target fails at the end. Each
+# revision's netlist is also proved equal to its RTL with the equivalence
+# check, whose proof, unlike sign-off's rtl check, rests on no random cycles.
 SIGNOFF_DIR := $(BUILD)/signoff/exu
+A1_SIGNOFF_DIR := $(BUILD)/signoff/exu-a1
 SIGNOFF_THREADS := 8
+SIGNOFF_STEPS := signoff-a0 equiv-final signoff-a1 a1-equiv xor own-checks
 
-signoff: ROUTE_ALLOW_CONGESTION := 1
-signoff: layout
-	signoff run signoff/exu.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)
-	$(MAKE) --no-print-directory own-checks
+signoff-a0: power-sources-check
+	signoff run signoff/exu.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff
+equiv-final: $(FLOW_DIR)/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_RUN_NAME=equiv_final
+
+signoff-a1:
+	$(MAKE) --no-print-directory power-sources-check POWER_TOML=signoff/exu_a1.toml POWER_DEF=$(A1_FLOW_DIR)/final.def
+	signoff run signoff/exu_a1.toml -j $(SIGNOFF_THREADS) --out $(A1_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+
+signoff: layout a1-layout a1-synth
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAIL"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff signoff-a0 signoff-a1 equiv-final
 
 include tb/bench.mk
+include eco/eco.mk
+include eco/layout.mk
+include handoff.mk
 include tools/tools.mk

@@ -6,6 +6,42 @@ lists what you need to place it on the chip, connect it and bring it up. The
 behaviour at the ports is in the Aalborg-EXU interface, and the targets and
 floorplan in the implementation plan.
 
+Revisions
+---------
+
+The block is handed off in two revisions. Revision A0 is the base design.
+Revision A1 is a metal-only respin of A0, in which spare
+cells that A0 already placed are wired into the logic. Both revisions have
+the same outline, pins, supply straps, keep-out, cell placement and clock
+trees, so A1 drops into A0's place on the chip with no change to the
+floorplan or to the routing around the block. The differences are in
+behaviour:
+
+- MAC results are rounded half to even in A1, where A0 rounds half up.
+- A1 has a sticky saturation flag for each of the four slots, read and
+  cleared through bits 7:4 of ring byte C0, which A0 reads as 0 and ignores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring byte
+     - bits
+     - revision A0
+     - revision A1
+   * - status C0
+     - 7:4
+     - read 0
+     - ``SAT``\ [3:0], bit 4 + s for slot s, sticky
+   * - control C0
+     - 7:4
+     - reserved, write 0
+     - ``SAT_CLEAR``\ [3:0], 1 clears ``SAT``\ [s], 0 leaves it
+
+The rounding rule, the events that set a flag, the clear and reset rules and
+the ring latencies are given in the Revision A1 section of the Aalborg-EXU
+interface. Software written for A0 runs on A1 unchanged, except where it
+depends on the result of a rounding tie or on status bits 7:4 reading 0.
+
 Placement and pins
 ------------------
 
@@ -33,11 +69,30 @@ Supplies
 The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the SRAM
 arrays (``VDDARRAY!``). Its supply pins are the TopMetal1 straps that run
 north and south at a pitch of 100.8 um. Connect them from the chip's
-TopMetal2 rails with vias wherever those rails cross. The static IR drop of
-3% of the supply is this block's own budget, measured from feed points where
-the chip's TopMetal2 rails are assumed to cross the TopMetal1 straps every
-200 um. The drop in the chip's rails down to those points is the chip's
-budget and comes on top.
+TopMetal2 rails with vias wherever those rails cross.
+
+The static IR drop limit of the specification, 3% of the supply, is this
+block's own budget. It is measured from feed points at the crossings of the
+TopMetal1 straps with the chip's TopMetal2 rails, which are assumed to run
+east and west at a pitch of 200 um, the first 100 um above the block's south
+edge. Each rail feeds the straps of its own net. Crossings inside the
+keep-out are left out, because no strap enters it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - TopMetal1 straps, x from the block's west edge
+   * - ``VSS``
+     - 25.2 um and every 100.8 um beyond
+   * - ``VDD``
+     - 75.6 um and every 100.8 um beyond
+
+``make power-sources`` computes the points from the final DEF and writes
+them into the sign-off configuration, and ``make power-sources-check`` fails
+if the configuration no longer matches the DEF. If your rails have another
+pitch or offset, the drop was not measured for them. The drop in the chip's
+rails down to the feed points is the chip's budget and comes on top.
 
 Clocks and resets
 -----------------
@@ -102,26 +157,84 @@ ports are tied off inside the block.
 Hand-off views
 --------------
 
-``make layout`` builds every view in ``build/flow``:
+``make handoff`` fills ``build/handoff/A0`` and ``build/handoff/A1``, one
+folder for each revision, with the files below. It takes the layouts, views
+and sign-off reports as they were built and rebuilds none of them, so run
+``make layout``, ``make a1-layout``, ``make a1-views`` and the sign-off of
+each revision first. It stops with a list of what is missing if any input is
+absent, if the DEF or GDS is not the one that the revision's sign-off read,
+if that sign-off did not end in PASS or OPEN, or if a view is older than the
+DEF. A folder is replaced only when every step has passed.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - view
-   * - ``final.gds``
+     - content
+     - corner or mode
+   * - ``exu.gds``
      - layout, merged with the kit's cell and SRAM GDS
+     - 
+   * - ``exu.v``
+     - final netlist with scan and spare cells, without fill
+     - 
+   * - ``exu_nominal.spef``
+     - parasitics of the routed wires
+     - every corner, nominal RC
    * - ``exu.lef``
-     - abstract, 1,774.08 x 1,365.84 um, pins on Metal2 to Metal4, supply on TopMetal1
-   * - ``exu_slow_1p08V_125C.lib``, ``exu_typ_1p20V_25C.lib``, ``exu_fast_1p32V_m40C.lib``
-     - timing models of the functional mode, one corner each
-   * - ``final.v``
-     - netlist with scan and spare cells
-   * - ``final.spef``
-     - parasitics
-   * - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - constraints of each mode
+     - abstract, 1,753.44 x 1,346.94 um, pins on Metal2 to Metal4, supply on TopMetal1
+     - 
+   * - ``exu_slow_1p08V_125C.lib``
+     - timing model of the functional mode
+     - slow, 1.08 V, 125 C
+   * - ``exu_typ_1p20V_25C.lib``
+     - timing model of the functional mode
+     - typical, 1.20 V, 25 C
+   * - ``exu_fast_1p32V_m40C.lib``
+     - timing model of the functional mode
+     - fast, 1.32 V, -40 C
+   * - ``exu_func.sdc``
+     - constraints written out as plain SDC
+     - functional mode
+   * - ``exu_shift.sdc``
+     - constraints written out as plain SDC
+     - scan shift mode
+   * - ``signoff_report.json``
+     - the sign-off report of the revision, with its verdict, figures and every check
+     - every mode and corner that sign-off times
+   * - ``signoff_summary.txt``
+     - the same report as text, one line for each check, with its notes and figures
+     - 
+   * - ``spare_cells.csv``
+     - map of the spare cells
+     - 
+   * - ``xor.rpt``
+     - layout XOR of A1 against A0, in the A1 folder only
+     - 
+   * - ``MANIFEST``
+     - size and SHA-256 of every other file in the folder
+     - 
 
 The timing models include the functional constraints' 5% derates, so do not
 derate the ``exu`` cell again at the top. They have no arcs for ``scan_en``
-and ``scan_mode``, which the functional mode holds at 0.
+and ``scan_mode``, which the functional mode holds at 0. A1's views are made
+from A1's database by the same script as A0's.
+
+The platform's extraction rules for this kit hold a single, nominal model,
+so only one SPEF exists, and it serves all three corners. Sign-off times the
+slow and fast corners on it with the wire capacitance scaled by 1.12 and
+0.88. Scale it the same way if you time the block with its netlist. The kit
+also carries minimum and maximum rule files for another flow, which this
+block's extraction does not use.
+
+The SDC files are written by OpenSTA from the final netlist and SPEF at the
+slow corner, after reading the mode's constraints, and each is read back to
+check that it gives the same worst setup and hold slack. Every port delay is
+a plain ``set_input_delay`` or ``set_output_delay`` value, counted from the
+clock arrival at one reference register (``-reference_pin``). That register
+is the one nearest the mean clock arrival at the slow corner, which is how
+the budgets in Port timing are defined. Sign-off chooses the reference
+register at each corner on its own, so at the typical and fast corners your
+port timing with these files can differ slightly from the sign-off's. Read
+the files together with ``exu.v``, since the reference pins and the
+exceptions name the block's registers.

@@ -1,0 +1,110 @@
+# Hand-off views, feed points and reset arrival
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_THREADS := 3
+HANDOFF_MODES := func shift
+SPARE_MAP := doc/spare_cells.csv
+
+# Revision A1, the metal-only respin
+A1_FLOW_DIR := $(BUILD)/a1/flow
+A1_SIGNOFF_DIR := $(BUILD)/signoff/exu-a1
+A1_XOR_REPORT := $(BUILD)/a1/xor/xor.rpt
+
+# Inputs of each revision
+HANDOFF_FLOW_A0 := $(FLOW_DIR)
+HANDOFF_SIGNOFF_A0 := $(SIGNOFF_DIR)
+HANDOFF_EXTRA_A0 :=
+HANDOFF_FLOW_A1 := $(A1_FLOW_DIR)
+HANDOFF_SIGNOFF_A1 := $(A1_SIGNOFF_DIR)
+HANDOFF_EXTRA_A1 := $(A1_XOR_REPORT)
+
+# Block views of a layout folder, one session a corner, as for revision A0
+# $(1) is the layout folder.
+define view_rules
+$(1)/$(TOP).lef: $(1)/6_final.odb flow/config.tcl flow/views.tcl
+	rm -f $$@
+	FLOW_DIR=$(1) VIEW=lef VIEW_THREADS=$(HANDOFF_THREADS) \
+	  $$(PNR_RUN) flow/views.tcl 2>&1 | tee $(1)/views_lef.log
+	test -s $$@
+
+$(1)/$(TOP)_%.lib: $(1)/6_final.odb flow/config.tcl flow/views.tcl $(SDC_FILES)
+	rm -f $$@
+	FLOW_DIR=$(1) VIEW=$$* VIEW_THREADS=$(HANDOFF_THREADS) \
+	  $$(PNR_RUN) flow/views.tcl 2>&1 | tee $(1)/views_$$*.log
+	test -s $$@
+endef
+
+$(eval $(call view_rules,$(A1_FLOW_DIR)))
+
+a1-views: $(A1_FLOW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(A1_FLOW_DIR)/$(TOP)_$(corner).lib)
+
+# Hand-off folders
+# Each folder is filled in a staging folder and moved into place only when
+# every input is present and every step has passed. The layouts, views and
+# sign-off reports are taken as built, never rebuilt from here: make layout,
+# make a1-layout, make a1-views and each revision's sign-off come first.
+handoff: handoff-A0 handoff-A1
+
+handoff-A0 handoff-A1: handoff-%: flow/handoff.py flow/write_sdc.tcl
+	@echo "handoff: revision $* from $(HANDOFF_FLOW_$*)"
+	python3 flow/handoff.py --revision $* --flow-dir $(HANDOFF_FLOW_$*) --signoff-dir $(HANDOFF_SIGNOFF_$*) \
+	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_EXTRA_$*))
+	rm -rf $(HANDOFF_DIR)/$*.stage $(HANDOFF_DIR)/logs/$*
+	mkdir -p $(HANDOFF_DIR)/$*.stage $(HANDOFF_DIR)/logs/$*
+	@for mode in $(HANDOFF_MODES); do \
+	  sdc=$(HANDOFF_DIR)/$*.stage/$(TOP)_$$mode.sdc; \
+	  log=$(HANDOFF_DIR)/logs/$*/write_sdc_$$mode.log; \
+	  echo "handoff: writing $$sdc"; \
+	  FLOW_DIR=$(HANDOFF_FLOW_$*) SDC_IN=constraints/$$mode.sdc SDC_OUT=$$sdc SDC_THREADS=$(HANDOFF_THREADS) \
+	    $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/write_sdc.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; echo "handoff: FAIL, see $$log"; exit 1; }; \
+	  FLOW_DIR=$(HANDOFF_FLOW_$*) SDC_IN=$$sdc SDC_THREADS=$(HANDOFF_THREADS) \
+	    $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/write_sdc.tcl > $$log.reread 2>&1 \
+	    || { tail -5 $$log.reread; echo "handoff: FAIL, see $$log.reread"; exit 1; }; \
+	  written=$$(grep '^write_sdc: worst' $$log || true); \
+	  reread=$$(grep '^write_sdc: worst' $$log.reread || true); \
+	  if [ $$(echo "$$written" | grep -c .) -ne 2 ] || [ "$$written" != "$$reread" ]; then \
+	    echo "handoff: FAIL, $$sdc does not time as constraints/$$mode.sdc does"; \
+	    echo "$$written"; echo "$$reread"; exit 1; fi; \
+	  echo "$$written" | sed "s/^write_sdc:/handoff: $(TOP)_$$mode.sdc read back,/"; \
+	done
+	python3 flow/handoff.py --revision $* --flow-dir $(HANDOFF_FLOW_$*) --signoff-dir $(HANDOFF_SIGNOFF_$*) \
+	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_EXTRA_$*)) --stage $(HANDOFF_DIR)/$*.stage
+	rm -rf $(HANDOFF_DIR)/$*
+	mv $(HANDOFF_DIR)/$*.stage $(HANDOFF_DIR)/$*
+	@echo "handoff: revision $* in $(HANDOFF_DIR)/$*"
+
+# IR feed points of the sign-off configuration, from the final DEF
+# The DEF is read as it stands. It is not a prerequisite, so that a stale
+# layout is never rebuilt from here.
+POWER_DEF ?= $(FLOW_DIR)/final.def
+POWER_TOML ?= signoff/exu.toml
+
+power-sources:
+	python3 flow/power_sources.py --def $(POWER_DEF) --toml $(POWER_TOML)
+
+power-sources-check:
+	python3 flow/power_sources.py --check --def $(POWER_DEF) --toml $(POWER_TOML)
+
+# Reset arrival at the clear pins, design review rows R2-1 and R2-2
+# One session a corner, on revision A0 unless RESET_ARRIVAL_FLOW names
+# another layout folder. RESET_SPREAD_BOUND_NS replaces the one-period bound.
+RESET_ARRIVAL_DIR := $(CHECKS_DIR)/reset_arrival
+RESET_ARRIVAL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+RESET_ARRIVAL_FLOW ?= $(FLOW_DIR)
+
+reset-arrival: checks/reset_arrival.tcl
+	mkdir -p $(RESET_ARRIVAL_DIR)
+	@failed=0; \
+	for corner in $(RESET_ARRIVAL_CORNERS); do \
+	  if ! FLOW_DIR=$(RESET_ARRIVAL_FLOW) RESET_CORNER=$$corner RESET_REPORT=$(RESET_ARRIVAL_DIR)/$$corner.rpt \
+	      RESET_THREADS=$(HANDOFF_THREADS) $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit \
+	      checks/reset_arrival.tcl > $(RESET_ARRIVAL_DIR)/$$corner.log 2>&1; then \
+	    failed=$$((failed + 1)); fi; \
+	  grep -E '^(reset-arrival|RESET-ARRIVAL)' $(RESET_ARRIVAL_DIR)/$$corner.log \
+	    || { tail -5 $(RESET_ARRIVAL_DIR)/$$corner.log; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "reset-arrival: FAIL, see $(RESET_ARRIVAL_DIR)"; exit 1; fi; \
+	echo "reset-arrival: PASS at $(RESET_ARRIVAL_CORNERS)"
+
+.PHONY: a1-views handoff handoff-A0 handoff-A1 power-sources power-sources-check reset-arrival
