@@ -237,10 +237,40 @@ block Metal1 to Metal4 and Metal5 runs east and west. Every wire between
 the north of the block (AXI band, IMEM0 channel, upper bank channels) and
 the core therefore passes one of the two canyons beside the IMEM stack. The
 bank columns stand flush with the east, west and north edges of the core,
-which leaves each canyon about 78 um wide. The canyons hold no rows, so the
-placer keeps logic out of them and the straps make no via stacks there, and
-their Metal2 carries a lighter global-route adjustment than the rest of the
-die. The final outline is 1,774.08 x 1,365.84 um.
+and the canyons take the rest of the width. They hold no rows, so the placer
+keeps logic out of them and the straps make no via stacks there.
+
+Read data of the memories is selected where it arises, so that as little of
+it as possible crosses. Each bank pair's word is chosen in the pair's own
+channel, and only the pair result travels on to the load/store slot. AXI
+read data from the lower bank pairs and from IMEM1, which all lie south of
+the canyons, is merged into one word before it crosses north to the AXI
+slave. With that, the global route of the placement takes 192 nets across
+the west canyon's south end and 238 across the east one's, where the old
+selection took 259 and 300.
+
+The canyon width follows from that demand. Metal2 and Metal4 run north and
+south at a pitch of 0.48 um, and in the canyons both carry a global-route
+adjustment of 0.05, so a micron of canyon offers 2 x 0.95 / 0.48 = 3.96
+tracks. The east canyon with 12% margin needs
+
+   238 x 1.12 / 3.96 = 67.3 um,
+
+so each canyon is 67.68 um wide on the site grid. The three macro columns
+and two canyons then make the die 1,753.44 um wide, and at 1.3:1 it is
+1,346.94 um tall, 2,361,800 um\ :sup:`2` against the goal of 2,367,000
+um\ :sup:`2`. A margin of 15% would have needed 69.2 um and an outline over
+the goal.
+
+The wires that leave a canyon turn east or west toward their pins within a
+few gcells of its mouth. Cells are kept out of a 40 um deep band at each
+mouth, 20 um wider than the canyon on each side, and Metal2 is opened there
+as in the canyon. Metal3 carries an adjustment of 0.35 and Metal4 of 0.05 in
+the whole die, Metal2 0.65 outside the canyons and mouths, and Metal5 0.15.
+With these settings the global route of the placement leaves 4 tracks over
+the adjusted capacity, and the one of the routing stage 5, all on gcell
+edges that still have free tracks. The rows then hold 47.2% standard cells,
+with the canyons counted as the rows that the halos would have left there.
 
 Spare cells
 ~~~~~~~~~~~
@@ -249,9 +279,11 @@ At 47% utilization, 3% of the standard-cell area is about 141
 um\ :sup:`2` for each 100 x 100 um tile of rows. A grid cluster holds a
 mux2, nand2, nor2, inverter, a21oi and an antenna diode, and every second
 cluster also a scan flop, which keeps the grid within the budget. Larger
-clusters with more gates and flops sit around each MAC writeback and around
-the ring and status logic, where revision A1 works. Some of the flops there
-take ``ring_clk`` and join chain 7.
+clusters sit at the round stage of each MAC slot (its registers of
+accumulator bits 23:0 and the carry-in), and beside the ring and status
+logic, where revision A1 works. One cluster with a ``core_clk`` flop sits
+beside the driver of each slot's saturation net. Some of the flops at the
+ring take ``ring_clk`` and join chain 7.
 
 Power grid
 ~~~~~~~~~~
