@@ -252,3 +252,72 @@ The results depend on the placement seed by several hundred tracks, and only
 three seeds were run for each setting. The plan's floorplan section still
 describes the bank columns above the keep-out with a corner above them, and
 does not mention the canyons.
+
+Read-data selection and the outline of the goal
+-----------------------------------------------
+
+The die-area goal of 2,367,000 um\ :sup:`2` leaves the canyons about 68 um
+each, 10 um less than above, so the read-data selection proposed above was
+made in the RTL (commit 909cf2f) before the floorplan was fitted. Every run
+here is from the same synthesized netlist of that RTL, and judged at the
+global route of the placement, or of the routing stage where stated. The
+canyon demand is counted by ``flow/canyon_demand.py`` as the nets whose
+Metal2 or Metal4 guides cross a canyon's south end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - overflow (tracks)
+     - note
+   * - A0 before the change, 78 um canyons
+     - 1,659
+     - south ends crossed by 259 (west) and 300 (east) nets
+   * - read-data change, 67.2 um canyons
+     - 1,555
+     - overflow at the canyon mouths and in the east canyon
+   * - horizontal layers opened at the mouths by a tiling of region adjustments
+     - 3,556
+     - the tiling cut gcells on its seams twice, which closed a column of gcells through the die
+   * - IMEM stack in the south, pins up
+     - 6,132
+     - the pockets beside the stack joined the core through 67 um strips
+   * - as before, with the Y column in the south too
+     - 11,449
+     - IMEM1's channel and the lower Y channels emptied through one pocket
+   * - canyons, Metal3 at 0.35 and Metal4 at 0.05 in the whole die
+     - 983
+     - the canyons' interiors cleared; the rest lay at the mouths
+   * - and cells kept out of a 40 um band at each mouth
+     - 558
+     - Metal2 overflow where the canyon's light adjustment ended
+   * - and Metal2 opened in the mouth bands as in the canyons
+     - 1
+     - routing stage: 3, and 24 after repair
+   * - routing stage, Metal2 at 0.6 outside the canyons
+     - 8, then 21 after repair
+     - no better, left out
+   * - routing stage, mouth bands 60 um deep and 30 um wider
+     - 11, then 13
+     - no better, left out
+   * - routing stage, Metal3 opened in the canyons and mouths
+     - 13, then 12
+     - no better, left out
+   * - routing stage, Metal5 at 0.05
+     - 10
+     - no better, left out
+   * - final: canyons 67.68 um, spare clusters at the round stages
+     - 4; routing stage 5, then 5
+     - 192 (west) and 238 (east) nets cross the south ends
+
+In the final layout every remaining overflow lies on a gcell edge that still
+has free tracks (the router's GRT-9010), so the routing stage runs without
+``ROUTE_ALLOW_CONGESTION``, and detailed routing ends with 0 violations.
+The target of no overflow at all is still missed by those 5 tracks. The
+settings that were measured without gain were within a few tracks of one
+another, which is the spread of the router's last iterations rather than a
+trend, so no fourth setting was tried.
+
+The south ends of the canyons are now crossed by 430 nets, against 559
+before the change. The canyon width is derived from the east canyon's 238 in
+the plan's Sizes.
