@@ -195,6 +195,10 @@ foreach order $chains chain $chain_ids {
         odb::dbInst_destroy $tie
       }
       odb::dbNet_destroy $old_net
+    } else {
+      # Rename a tie net that synthesis shared with other constant pins, so
+      # that no internal net keeps the name of the port.
+      $old_net rename "scan_out_${chain}_tie"
     }
   }
   $out_port connect $net
