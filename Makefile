@@ -77,6 +77,7 @@ gplace: $(FLOW_DIR)/3_1_gplace.odb
 place: $(FLOW_DIR)/3_place.odb
 groute: $(FLOW_DIR)/4_groute.odb $(FLOW_DIR)/placed.png
 	@grep -A9 'Final congestion report' $(FLOW_DIR)/groute.log
+	python3 flow/canyon_demand.py --log $(FLOW_DIR)/floorplan.log --guide $(FLOW_DIR)/placed.guide
 
 # Floorplan and scan targets, on the placed design
 layout-check: $(FLOW_DIR)/3_place.odb checks/layout_targets.tcl flow/canyons.tcl
@@ -258,5 +259,6 @@ signoff: layout a1-layout a1-synth
 include tb/bench.mk
 include eco/eco.mk
 include eco/layout.mk
+include checks/xor.mk
 include handoff.mk
 include tools/tools.mk

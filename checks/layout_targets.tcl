@@ -250,9 +250,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / ($row_area + $canyon_area)}]
 result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% of %.0f um2 of rows and %.0f um2 of canyons, target %.0f%% within %.0f points" \
+  [format "%.1f%% of %.0f um2 of rows and %.0f um2 of canyons, target %.0f%% within %.0f points; %.1f%% of the rows alone" \
     [expr {100 * $utilization}] $row_area $canyon_area \
-    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}] [expr {100 * $cell_area / $row_area}]]
 
 # Check the spare share and the largest distance from a row to a cluster
 set clusters {}

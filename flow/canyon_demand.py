@@ -36,9 +36,9 @@ def main():
                 continue
             low_x, low_y, high_x, high_y = (int(value) / 1000.0 for value in fields[:4])
             layer = fields[4]
-            boxes += 1
             if layer not in ("Metal2", "Metal4"):
                 continue
+            boxes += 1
             for side, (canyon_low_x, canyon_low_y, canyon_high_x, canyon_high_y) in zip(("west", "east"), canyons):
                 if high_x <= canyon_low_x or low_x >= canyon_high_x:
                     continue
@@ -46,7 +46,10 @@ def main():
                     if low_y < line_y < high_y:
                         crossing[(side, end)].add(net)
     if boxes == 0:
-        sys.exit(f"canyon-demand: FAIL, no guide boxes in {args.guide}")
+        sys.exit(f"canyon-demand: FAIL, no Metal2 or Metal4 guide boxes in {args.guide}")
+    empty = [f"{side} {end}" for (side, end), nets in crossing.items() if not nets]
+    if empty:
+        sys.exit(f"canyon-demand: FAIL, no net crosses the {', '.join(empty)} end, so the guide does not fit the floorplan")
 
     for (side, end), nets in sorted(crossing.items()):
         print(f"canyon-demand: {side} canyon, {end} end: {len(nets)} nets")

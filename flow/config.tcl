@@ -41,13 +41,14 @@ set mouth_margin 20.0
 # The bank columns stand flush with the east and west die edges, so that the
 # margins go to the canyons beside the IMEM stack. Each canyon is as wide as
 # the nets that cross its south end need in vertical tracks, with a margin.
-# The demand is the larger canyon's in the global route of the placement,
-# and Metal2 and Metal4 at the canyon adjustment of 0.05 give 3.96 tracks a
-# micron (see the plan, Sizes).
+# The demand is the larger canyon's in the global route of the placement.
+# The router keeps 14 of the 15 tracks of each 7.2 um gcell on Metal2 and
+# Metal4 at the canyon adjustment of 0.05, 3.89 tracks a micron. A margin of
+# 7.5% is what the die-area goal leaves (see the plan, Sizes).
 set side_margin 0.0
-set canyon_demand 238
-set canyon_tracks_per_um 3.96
-set canyon_margin 0.12
+set canyon_demand 244
+set canyon_tracks_per_um 3.89
+set canyon_margin 0.075
 set canyon_width [expr {ceil($canyon_demand * (1 + $canyon_margin) / $canyon_tracks_per_um / $site_width) * $site_width}]
 
 # Pins

@@ -140,6 +140,13 @@ foreach canyon $canyons {
   puts "floorplan: cut $removed rows in the canyon at [format %.2f [lindex $canyon 0]] um"
 }
 
+# Take the rows out of the canyons' mouths too, so that no cell and no strap
+# via stack takes their tracks
+foreach mouth $mouths {
+  set removed [remove_rows $mouth]
+  puts "floorplan: cut $removed rows in the mouth at [format "%.2f %.2f" {*}[lrange $mouth 0 1]] um"
+}
+
 source flow/scan_swap.tcl
 source flow/pdn.tcl
 source flow/pins.tcl

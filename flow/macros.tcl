@@ -87,12 +87,13 @@ foreach {low high} [list $stack_west [expr {$stack_west + $channel_end_length}] 
   create_blockage -region [list $low $channel_low $high $channel_high] -soft
 }
 
-# Keep cells out of the canyons' mouths, where the wires leaving a canyon
-# turn toward their pins and need every track
+# Find the canyons' mouths, where the wires leaving a canyon turn toward
+# their pins and need every track
+set mouths {}
 foreach canyon $canyons {
   lassign $canyon low_x low_y high_x high_y
-  create_blockage -region [list [expr {$low_x - $mouth_margin}] [expr {$low_y - $mouth_depth}] \
+  lappend mouths [list [expr {$low_x - $mouth_margin}] [expr {$low_y - $mouth_depth}] \
     [expr {$high_x + $mouth_margin}] $low_y]
-  create_blockage -region [list [expr {$low_x - $mouth_margin}] $high_y \
+  lappend mouths [list [expr {$low_x - $mouth_margin}] $high_y \
     [expr {$high_x + $mouth_margin}] [expr {$high_y + $mouth_depth}]]
 }
