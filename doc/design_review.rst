@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and saw only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second reading
-of the plan and the requirements later added cases R2-1 to R2-3. Each row
+of the plan and the requirements later added cases R2-1 to R2-3. The
+read-data change and the floorplan fitted to the die-area goal changed the
+architecture, and a reviewer who had no part in them read both against the
+requirements, which added cases R3-1 to R3-10. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row is closed only when that test or run exists and passes.
 
@@ -124,17 +127,77 @@ covers it. A row is closed only when that test or run exists and passes.
      - The core runs after an odd number of control words. ``ring_rst_n`` falls just before a ``core_clk`` edge, and reset-tree skew clears the synchronized toggle before its last-seen copy, so their XOR loads a word that is being cleared
      - serious
      - the new-word strobe is a register cleared by the same reset, so a skewed XOR can only set it for less than a cycle, while the reset holds it clear
-     - ``test=ring`` ring reset 0.1 ns before and after a ``core_clk`` edge. A zero-delay simulation cannot show reset-tree skew, so the fix rests on the structure of ``exu_ring`` until a gate-level run with skew exists
-     - open
+     - ``test=ring`` ring reset 0.1 ns before and after a ``core_clk`` edge. ``make reset-arrival`` on the final layout: the link resets reach all their clear pins within 1.12 ns (core) and 0.23 ns (ring) of one another at slow, well inside a period, and recovery and removal are met at slow and fast. No gate-level simulation with delays was run
+     - closed
    * - R2-2
      - A store in E1 when ``core_rst_n`` falls 1 ns before the edge. Pointer flops clear and change the address while the enable's synchronous clear misses the edge, so a wrong word is written
      - serious
      - the core reset is asserted synchronously. Its first stage clears the memory enables, and the rest of the core is reset two edges later from a register
-     - ``test=reset_core`` core resets at random phases around memory writes, and the load in the cycle of assertion. As for R2-1, zero-delay simulation cannot show the skew itself
-     - open
+     - ``test=reset_core`` core resets at random phases around memory writes, and the load in the cycle of assertion. ``make reset-arrival`` on the final layout: the core reset reaches its 553 clear pins within 3.18 ns at slow, so every pointer clears in the second cycle after the enables, and the enable registers meet setup and hold at slow and fast. No gate-level simulation with delays was run
+     - closed
    * - R2-3
      - A one-bundle wait loop takes its exit branch, and the three bundles behind it, all the same branch, redirect again, so the exit bundle issues four times
      - serious
      - a taken ``BR`` or ``HALT`` cancels the ``BR`` and ``HALT`` operations in the three bundles behind it, while their other operations execute
      - ``test=branch`` one-bundle loop around a waiting branch, whose target issues once
      - closed
+   * - R3-1
+     - The die-area goal leaves each canyon beside the IMEM stack about 68 um, 263 tracks. The read data of four banks was selected in one multiplexer, which the placer put between north and south, and 259 and 300 nets crossed the canyons' south ends
+     - serious
+     - each bank pair's word is selected first and only the pair result travels on, each IMEM macro returns its own words, and AXI read data south of the canyons is merged by OR into one word before it crosses. Sources return zero when they hold no read
+     - the bench (12 runs), coverage and mutants, the equivalence of the synthesized and final netlists with the RTL, and the canyon demand of 217 and 244 nets in the global-route congestion record
+     - closed
+   * - R3-2
+     - The canyon mouths were only blocked for placement. Their rows kept rails, and the TopMetal1 straps at x = 428.4, 452.9, 478.8, 1285.2 and 1303.3 um made via stacks there, on exactly the gcells that the last overflow sat on
+     - moderate
+     - the rows are taken out of the mouths as out of the canyons
+     - global route of the placement and of the routing stage, 1 track over the adjusted capacity each, against 4 and 5
+     - closed
+   * - R3-3
+     - The canyon width assumed 3.96 tracks a micron. The router keeps 14 of 15 tracks a gcell and layer, 3.89 a micron, so the stated 12% margin is about 8%
+     - moderate
+     - the derivation uses 3.89 tracks a micron and states the 7.5% margin that the die-area goal leaves
+     - the plan, Sizes
+     - closed
+   * - R3-4
+     - The plan and the congestion record gave 192 nets at the west canyon's south end, counted on a guide file older than the floorplan
+     - minor
+     - the figures are counted again on the guides of the final placement (217 and 244)
+     - ``make groute`` prints the demand
+     - closed
+   * - R3-5
+     - ``flow/canyon_demand.py`` printed 0 nets and passed on a guide with renamed layers
+     - minor
+     - it fails when no Metal2 or Metal4 box is read or an end has no crossing
+     - the renamed guide now fails
+     - closed
+   * - R3-6
+     - The global route of the placement, its picture and the placed-design check were older than the routed layout, because the routing stage does not rebuild them
+     - minor
+     - ``make groute layout-check`` is run on each final placement, and ``make signoff`` leaves them to the run record
+     - the run record of the closing sign-off
+     - closed
+   * - R3-7
+     - The utilization of 47% counts the canyons as rows. Of the rows alone the cells take 49.6%, and the tolerance of 3 points is the project's own
+     - minor
+     - no change to the measure, which keeps the canyons from raising the figure. The placed-design check now prints both figures
+     - ``make layout-check``
+     - closed
+   * - R3-8
+     - Nothing keeps the pair multiplexers in their channels. The X lower pair's drivers sit at x 793 to 840 um, east of the X column, and the upper pair's in the AXI band
+     - minor
+     - the plan says that placement decides where the pair and side multiplexers go. The comment in ``exu_dmem`` states the intent and stays as frozen. Fewer nets cross either way, which the canyon demand measures
+     - the canyon demand in ``make groute``
+     - closed
+   * - R3-9
+     - The plan's Sizes still gave the first outline of 1,770 x 1,360 um and its row and cell areas
+     - minor
+     - Sizes gives the final outline and areas
+     - the plan, Sizes
+     - closed
+   * - R3-10
+     - The ring side's new-status strobe is the XOR of two flops cleared by the ring link reset, not a register. Their clears arrive up to 0.23 ns apart at slow, and a ``ring_clk`` edge inside that window loads the status holding word, which the core side reloads in every cycle of a core reset
+     - minor
+     - none in A0 or A1, because the RTL is frozen and a metal-only change cannot add the register. The loaded word is a status word of the core in reset, and the next word replaces it within 8 ring cycles. The interface and the plan now say which strobe is a register
+     - ``make reset-arrival`` gives the spread. No simulation of the window was run
+     - open

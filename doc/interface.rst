@@ -755,9 +755,13 @@ edge after ``ring_rst_n`` rises. The ring master waits 4 ``ring_clk`` cycles
 after the release before the next ring command.
 
 Either reset clears both ends of both handshakes, each end released in its
-own clock. The new-word strobe of each receiving end is a register that the
-same reset clears, so that reset skew between the two ends of a handshake
-cannot load a word.
+own clock. In the core, the strobe that takes a new control word is a
+register that the same reset clears, so that reset skew between the two
+ends of a handshake cannot load a control word. On the ring side a new
+status word is taken straight from the synchronized toggle, so a ring edge
+during the skew of a reset's assertion can load the status word that the
+core holds at that moment. It is then replaced by the next word, at most 8
+ring cycles later.
 
 In ``scan_mode`` both resets are taken straight from their ports.
 

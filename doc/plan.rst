@@ -168,8 +168,8 @@ first clears the memory enables and, two cycles later, the rest of the core,
 so that an SRAM never sees an enable together with a changing address (see
 the Aalborg-EXU interface, Resets, for the lengths). The ring reset is
 asserted at once and released in the ring clock. Either reset clears both
-ends of both handshakes, and each receiving end's new-word strobe is a
-register, so that skew in an asynchronous reset tree cannot load a word.
+ends of both handshakes, and the core's new-word strobe is a register, so
+that skew in an asynchronous reset tree cannot load a control word.
 
 Every flip-flop is scanned, on eight chains stitched by location after the
 first global placement. Chains 0 to 6 hold ``core_clk`` flops and chain 7
@@ -211,17 +211,19 @@ A 512 x 32 bank measures 416.64 x 191.34 um and a 512 x 64 bank 784.48 x
    250 + 4 x 191.34 + 2 x 80 = 1,175 um,
 
 and about 1,230 um with the core margins. The three macro columns (416.64 +
-784.48 + 416.64 um) and the logic between them set a width of about 1,760 um,
-so the first outline is 1,770 x 1,360 um (aspect 1.30).
+784.48 + 416.64 um) and the two canyons between them set the width, and the
+die-area goal of the specification, 2,367,000 um\ :sup:`2` at RTL freeze,
+bounds it at 1,754 um for an aspect of 1.3. The final outline is 1,753.44 x
+1,346.94 um (2,361,800 um\ :sup:`2`, aspect 1.30), derived from the canyons
+below.
 
 The ten macros cover 937,963 um\ :sup:`2`, the keep-out 62,500 um\ :sup:`2`,
-and halos of about 10 um around the macros another 136,000 um\ :sup:`2`. Of
-the 2.41 mm\ :sup:`2` outline that leaves about 1.27 mm\ :sup:`2` of rows, and
-47% of it is 0.60 mm\ :sup:`2` of standard cells, which matches about 31,000
-cells at an average of 19 um\ :sup:`2`. The outline is set again at RTL
-freeze from the routed standard-cell area. If the rows then needed are fewer
-than the macro stack allows, the macro arrangement is compacted rather than
-the utilization target given up.
+and halos of about 10 um around the macros another 136,000 um\ :sup:`2`.
+With the canyons and their mouths cleared of rows, 1,131,700 um\ :sup:`2` of
+rows remain, and the placed standard cells before spare cells take 561,400
+um\ :sup:`2` of them, 49.6%. Counting the canyons as the rows that the halos
+would have left there (46,800 um\ :sup:`2`), so that clearing them does not
+raise the figure, this is 47.6%, against the target of 47%.
 
 Channels
 ~~~~~~~~
