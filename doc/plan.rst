@@ -247,32 +247,33 @@ it as possible crosses. Each bank pair's word is chosen in the pair's own
 channel, and only the pair result travels on to the load/store slot. AXI
 read data from the lower bank pairs and from IMEM1, which all lie south of
 the canyons, is merged into one word before it crosses north to the AXI
-slave. With that, the global route of the placement takes 192 nets across
-the west canyon's south end and 238 across the east one's, where the old
+slave. With that, the global route of the placement takes 217 nets across
+the west canyon's south end and 244 across the east one's, where the old
 selection took 259 and 300.
 
 The canyon width follows from that demand. Metal2 and Metal4 run north and
 south at a pitch of 0.48 um, and in the canyons both carry a global-route
-adjustment of 0.05, so a micron of canyon offers 2 x 0.95 / 0.48 = 3.96
-tracks. The east canyon with 12% margin needs
+adjustment of 0.05. The router keeps 14 of the 15 tracks of a 7.2 um gcell
+on each, 3.89 tracks a micron. The die-area goal leaves a margin of 7.5%
+for the east canyon:
 
-   238 x 1.12 / 3.96 = 67.3 um,
+   244 x 1.075 / 3.89 = 67.4 um,
 
-so each canyon is 67.68 um wide on the site grid. The three macro columns
-and two canyons then make the die 1,753.44 um wide, and at 1.3:1 it is
-1,346.94 um tall, 2,361,800 um\ :sup:`2` against the goal of 2,367,000
-um\ :sup:`2`. A margin of 15% would have needed 69.2 um and an outline over
-the goal.
+so each canyon is 67.68 um wide on the site grid, 263 tracks. The three
+macro columns and two canyons then make the die 1,753.44 um wide, and at
+1.3:1 it is 1,346.94 um tall, 2,361,800 um\ :sup:`2` against the goal of
+2,367,000 um\ :sup:`2`. A margin of 10% would need 69.0 um and an outline
+over the goal.
 
 The wires that leave a canyon turn east or west toward their pins within a
-few gcells of its mouth. Cells are kept out of a 40 um deep band at each
-mouth, 20 um wider than the canyon on each side, and Metal2 is opened there
-as in the canyon. Metal3 carries an adjustment of 0.35 and Metal4 of 0.05 in
-the whole die, Metal2 0.65 outside the canyons and mouths, and Metal5 0.15.
-With these settings the global route of the placement leaves 4 tracks over
-the adjusted capacity, and the one of the routing stage 5, all on gcell
-edges that still have free tracks. The rows then hold 47.2% standard cells,
-with the canyons counted as the rows that the halos would have left there.
+few gcells of its mouth. A band 40 um deep at each mouth, 20 um wider than
+the canyon on each side, has no rows, so it holds no cells and no strap via
+stacks, and Metal2 is opened there as in the canyon. Metal3 carries an
+adjustment of 0.35 and Metal4 of 0.05 in the whole die, Metal2 0.65 outside
+the canyons and mouths, and Metal5 0.15. With these settings the global
+route of the placement and the one of the routing stage each leave 1 track
+over the adjusted capacity, on a gcell edge that still has free tracks,
+where the lower X bank pair's channel opens east.
 
 Spare cells
 ~~~~~~~~~~~

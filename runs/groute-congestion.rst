@@ -306,18 +306,23 @@ Metal2 or Metal4 guides cross a canyon's south end.
    * - routing stage, Metal5 at 0.05
      - 10
      - no better, left out
-   * - final: canyons 67.68 um, spare clusters at the round stages
+   * - canyons 67.68 um, spare clusters at the round stages
      - 4; routing stage 5, then 5
-     - 192 (west) and 238 (east) nets cross the south ends
+     - 
+   * - final: and the rows taken out of the mouth bands
+     - 1; routing stage 1, then 1
+     - the mouth bands had kept rails, so the TopMetal1 straps made via stacks there; 217 (west) and 244 (east) nets cross the south ends
 
-In the final layout every remaining overflow lies on a gcell edge that still
-has free tracks (the router's GRT-9010), so the routing stage runs without
-``ROUTE_ALLOW_CONGESTION``, and detailed routing ends with 0 violations.
-The target of no overflow at all is still missed by those 5 tracks. The
-settings that were measured without gain were within a few tracks of one
-another, which is the spread of the router's last iterations rather than a
-trend, so no fourth setting was tried.
+In the final layout the one remaining track lies on a gcell edge that still
+has free tracks (the router's GRT-9010), where the lower X bank pair's
+channel opens east beside a TopMetal1 strap's via stack. The routing stage
+runs without ``ROUTE_ALLOW_CONGESTION``, and detailed routing ends with 0
+violations. The target of no overflow at all is missed by that one track.
+The four settings that were measured without gain were within a few tracks
+of one another, the spread of the router's last iterations rather than a
+trend. Taking the rows out of the mouths came from a review of the floorplan
+(case R3-2 of the design review).
 
-The south ends of the canyons are now crossed by 430 nets, against 559
-before the change. The canyon width is derived from the east canyon's 238 in
-the plan's Sizes.
+The south ends of the canyons are now crossed by 461 nets, against 559
+before the change. The canyon width is derived from the east canyon's 244
+in the plan's Sizes.
