@@ -163,6 +163,11 @@ doc/layout.png: $(FLOW_DIR)/final.def flow/final_picture.tcl
 	FLOW_DIR=$(FLOW_DIR) OVERVIEW_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -threads 6 -exit flow/final_picture.tcl 2>&1 | tee $(FLOW_DIR)/overview_picture.log
 
+# Congestion picture of the placement's global route for the README, made
+# by flow/pictures.tcl in make groute
+doc/congestion.png: $(FLOW_DIR)/placed.png
+	cp $(FLOW_DIR)/placed_congestion.png $@
+
 # Abstract and timing models for the top level, one session a corner
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LEF := $(FLOW_DIR)/$(TOP).lef
