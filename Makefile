@@ -147,11 +147,16 @@ $(FLOW_DIR)/final.v $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.def ;
 $(FLOW_DIR)/final.spef: $(FLOW_DIR)/6_final.odb $(FLOW_COMMON) flow/corners.tcl flow/extract.tcl
 	$(FLOW_ENV) $(PNR_RUN) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/extract.log
 
-# Merged GDS
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
+# Merged GDS, then density fill
+$(FLOW_DIR)/final_nofill.gds: $(FLOW_DIR)/final.def flow/stream_gds.py
 	klayout -b -r flow/stream_gds.py -rd top=$(TOP) -rd def_file=$< -rd gds_file=$@ \
 	  -rd macros="$(MACROS)" > $(FLOW_DIR)/stream.log 2>&1 || { tail -5 $(FLOW_DIR)/stream.log; exit 1; }
 	@grep '^stream:' $(FLOW_DIR)/stream.log
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final_nofill.gds flow/fill.py flow/config.tcl
+	klayout -b -r flow/fill.py -rd gds_in=$< -rd gds_out=$@ -rd config=flow/config.tcl \
+	  > $(FLOW_DIR)/fill.log 2>&1 || { tail -5 $(FLOW_DIR)/fill.log; exit 1; }
+	@grep '^fill:' $(FLOW_DIR)/fill.log
 
 # Picture of the routed layout
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/final_picture.tcl

@@ -14,11 +14,16 @@ $(A1_FLOW_DIR)/6_final.odb: $(A1_START) $(FLOW_COMMON) flow/corners.tcl flow/adj
 	  $(PNR_RUN) flow/eco_a1.tcl 2>&1 | tee $(A1_FLOW_DIR)/eco.log
 $(A1_FLOW_DIR)/final.def $(A1_FLOW_DIR)/final.v $(A1_FLOW_DIR)/final.spef: $(A1_FLOW_DIR)/6_final.odb ;
 
-# Merged GDS
-$(A1_FLOW_DIR)/final.gds: $(A1_FLOW_DIR)/final.def flow/stream_gds.py
+# Merged GDS, then density fill, as for revision A0
+$(A1_FLOW_DIR)/final_nofill.gds: $(A1_FLOW_DIR)/final.def flow/stream_gds.py
 	klayout -b -r flow/stream_gds.py -rd top=$(TOP) -rd def_file=$< -rd gds_file=$@ \
 	  -rd macros="$(MACROS)" > $(A1_FLOW_DIR)/stream.log 2>&1 || { tail -5 $(A1_FLOW_DIR)/stream.log; exit 1; }
 	@grep '^stream:' $(A1_FLOW_DIR)/stream.log
+
+$(A1_FLOW_DIR)/final.gds: $(A1_FLOW_DIR)/final_nofill.gds flow/fill.py flow/config.tcl
+	klayout -b -r flow/fill.py -rd gds_in=$< -rd gds_out=$@ -rd config=flow/config.tcl \
+	  > $(A1_FLOW_DIR)/fill.log 2>&1 || { tail -5 $(A1_FLOW_DIR)/fill.log; exit 1; }
+	@grep '^fill:' $(A1_FLOW_DIR)/fill.log
 
 a1-layout: $(A1_FLOW_DIR)/final.gds $(A1_FLOW_DIR)/final.spef
 	@grep -h '^eco: took\|^eco: [0-9]* routing\|^eco: [0-9]* cells' $(A1_FLOW_DIR)/eco.log
