@@ -5,6 +5,11 @@ HANDOFF_THREADS := 3
 HANDOFF_MODES := func shift
 SPARE_MAP := doc/spare_cells.csv
 
+# HANDOFF_UNSIGNED=1 hands off a revision whose sign-off failed, marked as
+# not signed off in its summary
+HANDOFF_UNSIGNED ?=
+HANDOFF_OPTIONS := $(if $(HANDOFF_UNSIGNED),--unsigned)
+
 # Revision A1, the metal-only respin
 A1_FLOW_DIR := $(BUILD)/a1/flow
 A1_SIGNOFF_DIR := $(BUILD)/signoff/exu-a1
@@ -48,7 +53,7 @@ handoff: handoff-A0 handoff-A1
 handoff-A0 handoff-A1: handoff-%: flow/handoff.py flow/write_sdc.tcl
 	@echo "handoff: revision $* from $(HANDOFF_FLOW_$*)"
 	python3 flow/handoff.py --revision $* --flow-dir $(HANDOFF_FLOW_$*) --signoff-dir $(HANDOFF_SIGNOFF_$*) \
-	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_EXTRA_$*))
+	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_EXTRA_$*)) $(HANDOFF_OPTIONS)
 	rm -rf $(HANDOFF_DIR)/$*.stage $(HANDOFF_DIR)/logs/$*
 	mkdir -p $(HANDOFF_DIR)/$*.stage $(HANDOFF_DIR)/logs/$*
 	@for mode in $(HANDOFF_MODES); do \
@@ -69,7 +74,7 @@ handoff-A0 handoff-A1: handoff-%: flow/handoff.py flow/write_sdc.tcl
 	  echo "$$written" | sed "s/^write_sdc:/handoff: $(TOP)_$$mode.sdc read back,/"; \
 	done
 	python3 flow/handoff.py --revision $* --flow-dir $(HANDOFF_FLOW_$*) --signoff-dir $(HANDOFF_SIGNOFF_$*) \
-	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_EXTRA_$*)) --stage $(HANDOFF_DIR)/$*.stage
+	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_EXTRA_$*)) $(HANDOFF_OPTIONS) --stage $(HANDOFF_DIR)/$*.stage
 	rm -rf $(HANDOFF_DIR)/$*
 	mv $(HANDOFF_DIR)/$*.stage $(HANDOFF_DIR)/$*
 	@echo "handoff: revision $* in $(HANDOFF_DIR)/$*"

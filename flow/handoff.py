@@ -57,7 +57,9 @@ def check_inputs(args):
     report = json.load(open(files["signoff_report.json"]))
     verdict = report.get("verdict")
     if verdict not in VERDICTS:
-        fail(f"{files['signoff_report.json']} has the verdict {verdict}, not {' or '.join(VERDICTS)}")
+        if not args.unsigned:
+            fail(f"{files['signoff_report.json']} has the verdict {verdict}, not {' or '.join(VERDICTS)}")
+        print(f"handoff: revision {args.revision} is NOT SIGNED OFF (verdict {verdict}), handed off as the best routed database")
     inputs = report.get("inputs", {})
     for path in (signed_def, files["exu.gds"]):
         if path not in inputs:
@@ -81,7 +83,7 @@ def summary_text(report, signoff_dir):
     lines = [
         f"Sign-off of {report.get('name')} (top {report.get('top')}), signoff {report.get('version')}",
         f"Report: {signoff_dir}/report.json, handed off as signoff_report.json",
-        f"Verdict: {report.get('verdict')}",
+        f"Verdict: {report.get('verdict')}" + ("" if report.get("verdict") in VERDICTS else ", NOT SIGNED OFF"),
         f"Not run: {', '.join(report.get('not_run', [])) or 'none'}",
         "",
     ]
@@ -130,6 +132,8 @@ def main():
     parser.add_argument("--spare-map", required=True)
     parser.add_argument("--extra", action="append", default=[], help="another file of this revision")
     parser.add_argument("--stage", help="folder to fill; without it only the inputs are checked")
+    parser.add_argument("--unsigned", action="store_true",
+                        help="hand off a layout whose sign-off failed, marked as not signed off")
     args = parser.parse_args()
 
     files, report = check_inputs(args)
