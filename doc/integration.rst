@@ -94,12 +94,12 @@ if the configuration no longer matches the DEF. If your rails have another
 pitch or offset, the drop was not measured for them. The drop in the chip's
 rails down to the feed points is the chip's budget and comes on top.
 
-The block's GDS carries density fill on every layer from Activ to
-TopMetal2. The block draws no TopMetal2 of its own, and its TopMetal2 fill is
-kept out of a band 20 um either side of each assumed rail line (y = 100 um
-and every 200 um above), so you can draw the rails there without touching
-fill. If your rails lie elsewhere or are wider than 40 um, remove the
-TopMetal2 fill under them and check the density of TopMetal2 again.
+The block's GDS holds density fill on Activ and on every metal layer from
+Metal1 to TopMetal2. The block draws no TopMetal2 of its own, and its
+TopMetal2 fill is kept out of a band 20 um either side of each assumed rail
+line (y = 100 um and every 200 um above), so you can draw the rails there
+without touching fill. If your rails lie elsewhere or are wider than 40 um,
+remove the TopMetal2 fill under them and check the TopMetal2 density again.
 
 Clocks and resets
 -----------------

@@ -173,9 +173,12 @@ def fill_tiles(free, size, space, min_width, min_space):
     return rectangles
 
 
+# Report the fill and the density that it gives, then add it
+# The drawn area is taken from a boolean with the die, which merges it, so
+# overlapping wires and vias are counted once.
 def report(name, target, pieces, drawn):
     added = sum(box.area() for box in pieces)
-    drawn_area = drawn.area()
+    drawn_area = (drawn & die_inside).area()
     print(
         f"fill: {name:10s} {len(pieces):7d} shapes, {added * dbu * dbu:9.0f} um2 added, "
         f"density {100.0 * drawn_area / die_area:5.2f}% -> {100.0 * (drawn_area + added) / die_area:5.2f}%, "
@@ -228,7 +231,7 @@ def free_area(edge, blocked):
 # room in the margins and halos, and every window of the die holds cells.
 blocked = cell_outlines.sized(units(activ_space_to_cells)) + shapes_of(["Activ.nofill"])
 pieces = fill_tiles(free_area(activ_space, blocked), 5.0, activ_space, activ_width, activ_space)
-report("Activ", layer("Activ.filler", True), pieces, shapes_of(["Activ.drawing", "Activ.mask"]).merged())
+report("Activ", layer("Activ.filler", True), pieces, shapes_of(["Activ.drawing", "Activ.mask"]))
 
 # Metal1 to Metal5
 # Metal2 and Metal3 have the least room between wires and take the rule's gap.
@@ -243,14 +246,14 @@ for metal, gap in (("Metal1", 0.6), ("Metal2", 0.42), ("Metal3", 0.42), ("Metal4
     if drawn_index in macro_layers:
         blocked += macro_outlines.sized(units(metal_space_to_metal))
     pieces = fill_tiles(free_area(gap, blocked), 5.0, gap, metal_width, metal_space)
-    report(metal, layer(f"{metal}.filler", True), pieces, drawn.merged())
+    report(metal, layer(f"{metal}.filler", True), pieces, drawn)
 
 # TopMetal1
 drawn = shapes_of(["TopMetal1.drawing"])
 existing = drawn + shapes_of(["TopMetal1.pin"])
 blocked = existing.sized(units(top_metal_space)) + no_metal_fill + shapes_of(["TopMetal1.nofill"])
 pieces = fill_tiles(free_area(top_metal_space, blocked), 10.0, top_metal_space, top_metal_width, top_metal_space)
-report("TopMetal1", layer("TopMetal1.filler", True), pieces, drawn.merged())
+report("TopMetal1", layer("TopMetal1.filler", True), pieces, drawn)
 
 # TopMetal2 away from the chip's rails
 drawn = shapes_of(["TopMetal2.drawing"])
@@ -261,7 +264,7 @@ while rail_y - rail_clearance < die.top * dbu:
     blocked.insert(pya.Box(die.left, units(rail_y - rail_clearance), die.right, units(rail_y + rail_clearance)))
     rail_y += rail_pitch
 pieces = fill_tiles(free_area(top_metal_space, blocked), 10.0, top_metal_space, top_metal_width, top_metal_space)
-report("TopMetal2", layer("TopMetal2.filler", True), pieces, drawn.merged())
+report("TopMetal2", layer("TopMetal2.filler", True), pieces, drawn)
 
 # Write without time stamps, so the same input gives the same file
 options = pya.SaveLayoutOptions()
