@@ -72,5 +72,57 @@ the diagnosis and the fix that followed.
      - 44.9%
      - ``signoff.rst``
 
+   * - read-data change, canyons 67.2 um
+     - 909cf2f
+     - global route
+     - +1.06 (placement)
+     - 0
+     - 
+     - 1,555
+     - 
+     - 47.3%
+     - ``groute-congestion.rst``
+   * - outline of the die-area goal, mouths without rows
+     - e266dc8
+     - GDS
+     - +1.014 (extracted)
+     - 0
+     - +0.082
+     - 1 at the routing stage
+     - 0
+     - 47.6%
+     - ``groute-congestion.rst``
+   * - revision A1 by ECO
+     - e266dc8
+     - GDS
+     - +0.561 (sign-off)
+     - 0
+     - +0.113
+     - 
+     - 0
+     - 68 spares
+     - ``a1-spares.rst``
+   * - record runs of A0 and A1
+     - e266dc8
+     - GDS, SIGNOFF FAIL on density only
+     - +1.158, +0.561
+     - 0
+     - +0.108, +0.113
+     - 1 at the routing stage
+     - 0
+     - 47.6%
+     - ``closure.rst``
+
+   * - release, clean clone, both revisions
+     - d760b8a
+     - GDS with fill, SIGNOFF PASS twice (release)
+     - +1.158, +0.561
+     - 0
+     - +0.108, +0.113
+     - 1 at the routing stage
+     - 0
+     - 47.6%
+     - ``closure.rst``
+
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

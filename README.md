@@ -10,74 +10,96 @@ bundles of program and 2 x 2,048 words of data. An AXI4 slave loads program
 and coefficients, AXI4-Stream ports carry samples, and a byte-wide register
 ring, clocked at 25 MHz, holds control and status.
 
-![Layout of exu: X banks west, IMEM stack north centre, Y banks east, the PLL keep-out in the southwest corner](doc/layout.png)
+![Layout of exu: X banks west, IMEM stack north centre between two canyons, Y banks east, the PLL keep-out in the southwest corner](doc/layout.png)
 
-The picture is made by `make doc/layout.png` from the routed layout.
+The picture is made by `make doc/layout.png` from the routed layout of
+revision A0. The block comes in two revisions. A0 is the base design, and A1
+is a metal-only respin of A0 that rounds MAC results half to even and adds a
+sticky saturation flag for each slot (the Revision A1 section of
+`doc/interface.rst`).
 
 ## Targets and results
 
-Figures come from the runs named, on the commit that this README was
-committed with unless another commit is given. Run records are in `runs/`.
+Figures come from the sign-off runs named in the last column. "Release" is
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+d760b8a, which ran `signoff run --release` on both configurations (see
+Release 1.0 below). "Record runs" are `signoff run --record` of both on the
+layout of commit e266dc8, before density fill; their figures are in
+`runs/signoff.csv`, and the release runs agreed with them within the record
+check's 2%. Run records are in `runs/`.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | met, +0.713 ns slack | whole sign-off |
-| hold at slow and fast, 50 ps uncertainty | met | +0.105 ns (fast), +0.321 ns (slow) | whole sign-off |
-| scan shift mode, both clocks 40 ns | met | setup +3.30 ns, hold +0.105 ns | whole sign-off |
-| throughput | 4,800 MACs per 48 kHz sample | 4,800 | `test=workload`, whole sign-off |
-| size | about 31,000 cells | 30,694 synthesized, 28,403 without buffers and ties, `RF_DEPTH` = 18 | whole sign-off, `runs/rf-depth.rst` |
-| utilization of the row area before spare cells | 47% | 44.9% (open, see Status) | `make layout-check` |
-| outline | rectangle, 1.3:1 | 1,774.08 x 1,365.84 um (1.30:1) | whole sign-off |
-| keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1 | `make layout-check` |
-| pin edges | AXI4 north, streams east, ring south, clock east of the keep-out | 271 ports on their edges | `make layout-check` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5 | whole sign-off, `make layout-check` |
-| static IR drop | within 3% per rail | 0.13% (1.57 mV) from the assumed feed points | whole sign-off |
-| spare cells | 3% of cell area, no more than 100 um apart | 3.0%, every row within 85 um of a cluster | `make layout-check` |
-| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25% | met, port skew 0.061 ns | whole sign-off |
-| DRC and LVS | clean, no waiver | 0 DRC, LVS clean | whole sign-off |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.9% of branches | whole sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | whole sign-off |
-| power at the workload | | 28.4 mW at typical | whole sign-off |
-
-"Whole sign-off" is `make signoff` at commit 85daef0: SIGNOFF PASS, 31
-checks passed, with `frozen`, `rebuilt` and `levels` not applicable, and
-`make own-checks` 4 passed, 0 failed. Its layout is identical to the one
-built from a clean checkout of 85108a4. `runs/signoff.rst` has its lines.
+| target | specification | A0 | A1 | run |
+|---|---|---|---|---|
+| core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +1.158 ns | +0.561 ns | release |
+| hold at slow and fast, 50 ps uncertainty | met | +0.108 ns fast, +0.352 ns slow | +0.113 ns fast, +0.354 ns slow | release |
+| scan shift mode, both clocks 40 ns | met | setup +3.48 ns, hold +0.108 ns | setup +3.48 ns, hold +0.113 ns | release |
+| throughput | 4,800 MACs per 48 kHz sample | 4,800 | 4,800 | `test=workload`, release |
+| size | about 31,000 cells | 30,820 synthesized, 28,377 without buffers and ties | 31,021, 28,643 | release |
+| outline, die-area goal | at most 2,367,000 um2, 1.3:1 | 1,753.44 x 1,346.94 um, 2,361,778 um2 (1.30:1) | same, frozen | release |
+| utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows, 49.6% of the rows alone | same cells | `make layout-check` at e266dc8 |
+| global-route overflow at the routing stage | none | 1 track over the adjusted capacity, on an edge with free tracks (open) | only ECO nets rerouted | `make layout` at e266dc8 and d760b8a |
+| keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same | `make layout-check`, release |
+| static IR drop | within 3% per rail | 0.13% (1.50 mV) from the generated feed points | 0.13% | release |
+| spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 68 of 1,366 used, 65 within 60 um | `make layout-check`, `doc/spare_cells.rst` |
+| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25% | met, port skew 0.086 ns | met | release |
+| DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC, LVS clean | release |
+| layout below Metal1 | A1 equal to A0 | | identical; Metal2 to Metal5 and Via1 to Via4 differ | `make xor` in the release |
+| equivalence of the final netlist with its RTL | proved | proved, no undecided point | proved | `make equiv-final`, `make a1-equiv` in the release |
+| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 99.3% | release |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release |
+| power at the workload | | 28.5 mW at typical | 28.5 mW | release |
 
 ## Status
 
-Revision A0 passes sign-off (`signoff run signoff/exu.toml`, SIGNOFF PASS)
-and the project's own checks (`make own-checks`: scan shift through all
-eight chains, the four-state reset checks on the RTL and on the placed
-netlist, and the placed-design check). Two targets of the specification are
-not yet met and stand in `signoff/pending` under the project's own keys:
+Revision A0 and revision A1 each give SIGNOFF PASS in a release run, and
+the project's own checks pass (scan shift through all eight chains, the
+four-state reset checks on the RTL and the placed netlist, the placed-design
+check and the reset arrival at slow and fast). The XOR of the two merged GDS
+shows no difference outside the routing stack, and each final netlist is
+proved equal to its RTL.
 
-- Utilization is 44.9% of the row area before spare cells, against 47%. The
-  three macro columns set the die width, and the macro arrangement has not
-  been compacted yet.
-- Global route still overflows, by about 2,500 tracks at the routing stage,
-  mostly in the canyon east of the IMEM stack. Detailed routing is started
-  on it and closes with no violations, against the rule of starting only
-  with no overflow. The remaining demand is the memories' read data, which
-  the RTL selects in one multiplexer for all four banks
-  (`runs/groute-congestion.rst`).
+Open, and listed in `signoff/pending` or `doc/design_review.rst`:
 
-RTL freeze is declared at commit de3ee90, the last change to `rtl/`. From
-then on an RTL change needs a reason from a report, a review or a failing
-test. Revision A1, the metal-only respin with round-half-to-even and the
-sticky saturation flags, is not started: its ECO scripts, patches and
-sign-off configuration do not exist yet. The open rows of the design review
-are in `doc/design_review.rst`.
+- Global route leaves 1 track over the adjusted capacity at the routing
+  stage, at the east mouth of the lower X bank pair's channel, on an edge
+  that still has free tracks. The routing stage runs without the congestion
+  allowance and detailed routing ends with no violations
+  (`runs/groute-congestion.rst`). The specification asks for none.
+- Review case R3-10: the ring side takes a new status word straight from
+  the synchronized toggle, so a ring edge during a reset's assertion skew
+  can load the status word of the core in reset. A metal-only respin cannot
+  add the register that would close it.
+
+RTL freeze is declared at commit de3ee90. The one change since, the
+read-data selection of commit 909cf2f, has its reason in
+`runs/groute-congestion.rst` and review case R3-1.
+
+## Release 1.0
+
+Release 1.0 is commit d760b8a, with the records and documents that follow
+it. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it
+rebuilt both revisions from the RTL and ended:
+
+    SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS exu-a1: 32 passed; not applicable: rebuilt, levels
+    signoff: 6 passed, 0 failed
+
+`make handoff` builds the hand-off views of both revisions in
+`build/handoff/A0` and `build/handoff/A1`: merged GDS, netlist, SPEF, LEF,
+Liberty at three corners, plain SDC of each mode, the sign-off report and
+its summary, the spare-cell map and, for A1, the XOR report. The files are
+listed in `doc/integration.rst`, and `runs/closure.rst` has the runs.
 
 ## Documents
 
 | document | content |
 |---|---|
 | `doc/plan.rst` | targets, units, pipeline, clocking, floorplan, and the sizes and margins derived from them |
-| `doc/interface.rst` | everything seen at the ports and registers: encoding, latencies, conflicts, AXI map, streams, ring, resets |
-| `doc/integration.rst` | pins, supplies, clocks, resets and port timing for chip integration |
+| `doc/interface.rst` | everything seen at the ports and registers, with a section on revision A1 |
+| `doc/integration.rst` | pins, supplies, clocks, resets, port timing, both revisions and the hand-off views |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
-| `tb/README.rst` | the testbench, its runs and what each covers |
+| `doc/spare_cells.rst` | the spare cells and those that revision A1 uses, with `spare_cells.csv` and a picture |
+| `tb/README.rst` | the testbench, its runs and what each covers, for both revisions |
 | `runs/README.rst` | the table of layout and sign-off runs |
 | `tools/README.rst` | the tools, their versions and the step each one runs |
 
@@ -92,9 +114,12 @@ results to survive a fresh checkout.
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through global placement with the placed-design check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed DEF. It ends with `N passed, N failed` |
 | `make bench` | the testbench, every run, in the simulator |
+| `make a1-bench` | the revision A1 testbench on the patched copy of the sources |
 | `make synth` | the synthesized netlist in `build/synth` |
-| `make layout` | floorplan to GDS, SPEF, LEF and Liberty views in `build/flow` |
-| `make signoff` | everything from the RTL to GDS, the whole sign-off run and the project's own checks |
-| `make own-checks` | scan shift through every chain, the four-state reset checks and the placed-design check |
+| `make layout` | revision A0, floorplan to GDS, SPEF, LEF and Liberty views in `build/flow` |
+| `make a1-layout` | revision A1 by the ECO scripts on A0's routed database, in `build/a1/flow` |
+| `make signoff` | both revisions from the RTL to GDS, sign-off of each, the equivalence of each final netlist, the XOR and the project's own checks |
+| `make handoff` | the hand-off views of both revisions in `build/handoff` (see `doc/integration.rst`) |
+| `make own-checks` | scan shift through every chain, the four-state reset checks, the placed-design check and the reset arrival |
 
 `.ci/run` installs what the checks need and runs `make ci`.
