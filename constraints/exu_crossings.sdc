@@ -1,8 +1,14 @@
 # exu clock-domain crossings and reset inputs
 
-# Every bound below is one functional core_clk period. A word or a toggle that
-# arrives within it is settled before the receiving side acts on it, which
-# takes at least two edges of the receiving clock.
+# Every bound below is 8.68 ns in every mode and at both speed grades: one
+# core_clk period of the 115.2 MHz grade, and 0.54 ns more than one period
+# of the 122.88 MHz grade. It is safe at both, because a word or a toggle
+# that arrives within it is settled before the receiving side acts on it.
+# That side acts at least two edges of its own clock after it captures the
+# toggle: the core loads the control word on the edge after the second
+# synchronizer stage, 17.36 ns after the first capture at 115.2 MHz and
+# 16.28 ns at 122.88 MHz, and the ring loads the status word alike, 80 ns
+# after at ring_clk's 40 ns.
 set crossing_bound 8.68
 
 # Toggle synchronizers
