@@ -251,7 +251,7 @@ equiv-final: $(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_RUN_NAME=equiv_final
 
 signoff-a1:
-	$(MAKE) --no-print-directory power-sources-check POWER_TOML=signoff/exu_a1.toml POWER_DEF=$(A1_FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory power-sources-check POWER_DEF=$(A1_FLOW_DIR)/final.def
 	signoff run signoff/exu_a1.toml -j $(SIGNOFF_THREADS) --out $(A1_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 signoff: layout a1-layout a1-synth

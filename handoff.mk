@@ -83,7 +83,7 @@ handoff-A0 handoff-A1: handoff-%: flow/handoff.py flow/write_sdc.tcl
 # The DEF is read as it stands. It is not a prerequisite, so that a stale
 # layout is never rebuilt from here.
 POWER_DEF ?= $(FLOW_DIR)/final.def
-POWER_TOML ?= signoff/exu.toml
+POWER_TOML ?= signoff/exu_common.toml
 
 power-sources:
 	python3 flow/power_sources.py --def $(POWER_DEF) --toml $(POWER_TOML)

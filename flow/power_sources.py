@@ -158,7 +158,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default="build/flow/final.def")
     parser.add_argument("--config", default="flow/config.tcl")
-    parser.add_argument("--toml", default="signoff/exu.toml")
+    parser.add_argument("--toml", default="signoff/exu_common.toml")
     parser.add_argument("--rail-pitch", type=float, default=200.0, help="assumed chip TopMetal2 rail pitch, um")
     parser.add_argument("--rail-start", type=float, default=100.0, help="first chip rail above the die's south edge, um")
     parser.add_argument("--check", action="store_true", help="compare the committed block, write nothing")

@@ -22,8 +22,15 @@ uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = ["ring_clk"]
-modes = ["func"]
+modes = ["func", "func122"]
 period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# Faster speed grade: 122.88 MHz, 2,560 cycles per 48 kHz sample
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func122"]
+period_ns = 8.138
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -37,22 +44,22 @@ uncertainty_ns = [0.05, 0.26]
 name = ["*"]
 uncertainty_ns = [0.05, 0.26]
 
-# Functional port budgets by interface
+# Functional port budgets by interface, the same at both speed grades
 [[timing.port]]
 name = ["s_axi_*"]
-modes = ["func"]
+modes = ["func", "func122"]
 input_ns = [0.0, 3.9]
 output_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = ["s_axis_*", "m_axis_*"]
-modes = ["func"]
+modes = ["func", "func122"]
 input_ns = [0.0, 4.7]
 output_ns = [0.0, 4.7]
 
 [[timing.port]]
 name = ["ring_*"]
-modes = ["func"]
+modes = ["func", "func122"]
 input_ns = [0.0, 14.0]
 output_ns = [0.0, 14.0]
 
