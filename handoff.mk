@@ -2,7 +2,7 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_THREADS := 3
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func122 shift
 SPARE_MAP := doc/spare_cells.csv
 
 # HANDOFF_UNSIGNED=1 hands off a revision whose sign-off failed, marked as

@@ -111,7 +111,7 @@ Clocks and resets
      - source
      - requirement
    * - ``core_clk``
-     - audio PLL, 115.2 MHz
+     - audio PLL, 115.2 MHz, or 122.88 MHz in the faster speed grade
      - may be stopped or slowed at any time. The ring handshake keeps the last control word
    * - ``ring_clk``
      - ring master, 25 MHz
@@ -126,6 +126,41 @@ Clocks and resets
 After power-up, assert both resets together. The core comes up halted. Load
 the program and coefficients over AXI, then write the ring control bytes
 with ``RUN`` = 1 and the start bundle.
+
+Speed grades
+------------
+
+Both revisions are signed off at two speed grades of ``core_clk`` with the
+same layout. The 115.2 MHz grade gives 2,400 core cycles per 48 kHz sample
+and the 122.88 MHz grade 2,560. ``ring_clk``, the port delays below and the
+scan shift rates are the same at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk`` period
+     - sign-off mode
+     - plain SDC
+   * - 115.2 MHz
+     - 8.68 ns
+     - ``func``
+     - ``exu_func.sdc``
+   * - 122.88 MHz
+     - 8.138 ns
+     - ``func122``
+     - ``exu_func122.sdc``
+   * - scan shift
+     - 40 ns
+     - ``shift``
+     - ``exu_shift.sdc``
+
+The Liberty views serve both grades. They hold the block's arcs and port
+checks, which do not depend on the clock period, so the top sets the period
+of the grade that it is built for. The ring and reset crossings are bounded
+at 8.68 ns in every mode, which is safe at both grades because each side
+acts on a word at least two of its own clock edges after it captures the
+toggle.
 
 Port timing
 -----------
@@ -202,7 +237,10 @@ DEF. A folder is replaced only when every step has passed.
      - fast, 1.32 V, -40 C
    * - ``exu_func.sdc``
      - constraints written out as plain SDC
-     - functional mode
+     - functional mode at 115.2 MHz
+   * - ``exu_func122.sdc``
+     - constraints written out as plain SDC
+     - functional mode at 122.88 MHz
    * - ``exu_shift.sdc``
      - constraints written out as plain SDC
      - scan shift mode
