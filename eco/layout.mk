@@ -56,3 +56,17 @@ a1-equiv: $(A1_FLOW_DIR)/final.v $(A1_SYNTH_DIR)/exu_synth.v
 	  EQUIV_NETLIST=$(A1_EQUIV_NETLIST) EQUIV_RUN_NAME=equiv_a1
 
 .PHONY: a1-layout clean-a1-layout a1-synth a1-equiv
+
+# Worst paths through the changed logic at the slow corner, in the mode
+# that PATHS_MODE names
+PATHS_MODE ?= func122
+PATHS_FLOW ?= $(A1_FLOW_DIR)
+PATHS_DIR ?= $(BUILD)/a1/paths
+
+a1-paths: flow/eco_paths.tcl
+	mkdir -p $(PATHS_DIR)
+	FLOW_DIR=$(PATHS_FLOW) PATHS_SDC=constraints/$(PATHS_MODE).sdc PATHS_REPORT=$(PATHS_DIR)/$(PATHS_MODE).rpt \
+	  $(PNR_RUN) flow/eco_paths.tcl 2>&1 | tee $(PATHS_DIR)/$(PATHS_MODE).log
+	python3 flow/eco_stages.py $(PATHS_DIR)/$(PATHS_MODE).rpt | tee $(PATHS_DIR)/$(PATHS_MODE).txt
+
+.PHONY: a1-paths

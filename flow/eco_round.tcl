@@ -13,93 +13,84 @@ proc label_text {label} {
   join $parts " and "
 }
 
-# Join two signals of one polarity into their OR. Polarity "any" is 1 when
-# an input is set, "none" is 1 when no input is.
+# Join two signals of one polarity in one inverting gate. Polarity "any" is
+# 1 when an input is set, "none" is 1 when no input is. A NOR level takes
+# "any" and gives "none", a NAND level the reverse.
 proc join_pair {first second prefix index} {
   lassign $first first_net polarity first_place first_label
   lassign $second second_net - second_place second_label
   set label [concat $first_label $second_label]
   if {$polarity eq "any"} {
-    set masters {sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1}
+    set masters {sg13g2_nor2_1 sg13g2_a21oi_1}
   } else {
-    set masters {sg13g2_nand2_1 sg13g2_mux2_1}
+    set masters {sg13g2_nand2_1}
   }
   set net_name "$prefix.round_or_$index"
   set inst [take_spare $masters [list $first_place $second_place] "$net_name, OR of [label_text $label]"]
   set out [eco_new_net $net_name]
-  switch -- [[$inst getMaster] getName]/$polarity {
-    sg13g2_nor2_1/any {
-      set pins [list A $first_net B $second_net Y $out]
-      set polarity none
-    }
-    sg13g2_a21oi_1/any {
+  switch -- [[$inst getMaster] getName] {
+    sg13g2_a21oi_1 {
       set pins [list A1 $first_net A2 $first_net B1 $second_net Y $out]
-      set polarity none
     }
-    sg13g2_mux2_1/any {
-      set pins [list S $first_net A1 $first_net A0 $second_net X $out]
-    }
-    sg13g2_nand2_1/none {
+    default {
       set pins [list A $first_net B $second_net Y $out]
-      set polarity any
-    }
-    sg13g2_mux2_1/none {
-      set pins [list S $first_net A0 $first_net A1 $second_net X $out]
     }
   }
   foreach {pin net} $pins {
     eco_connect $inst $pin $net
   }
-  list $out $polarity [inst_centre $inst] $label
-}
-
-proc invert_signal {signal prefix index} {
-  lassign $signal net polarity place label
-  set net_name "$prefix.round_or_$index"
-  set inst [take_spare sg13g2_inv_1 [list $place] "$net_name, inverse of [$net getName]"]
-  set out [eco_new_net $net_name]
-  eco_connect $inst A $net
-  eco_connect $inst Y $out
   list $out [expr {$polarity eq "any" ? "none" : "any"}] [inst_centre $inst] $label
 }
 
-# Join the signals level by level, the nearest pair of like polarity first,
-# so that the tree stays shallow and its wires short
-proc or_tree {signals prefix} {
-  set index 0
-  while {[llength $signals] > 1} {
-    set level {}
-    set rest $signals
-    while {1} {
-      set pick {}
-      set best 1e12
-      for {set i 0} {$i < [llength $rest]} {incr i} {
-        for {set j [expr {$i + 1}]} {$j < [llength $rest]} {incr j} {
-          set first [lindex $rest $i]
-          set second [lindex $rest $j]
-          if {[lindex $first 1] ne [lindex $second 1]} {
-            continue
-          }
-          set gap [distance [lindex $first 2] [lindex $second 2]]
-          if {$gap < $best} {
-            set best $gap
-            set pick [list $i $j]
-          }
+# Join the given number of pairs from a list of signals, the nearest pair
+# first, and return the joined signals and those left over
+proc join_level {signals pairs prefix index_name} {
+  upvar $index_name index
+  set level {}
+  set rest $signals
+  while {[llength $level] < $pairs} {
+    set pick {}
+    set best 1e12
+    for {set i 0} {$i < [llength $rest]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $rest]} {incr j} {
+        set gap [distance [lindex $rest $i 2] [lindex $rest $j 2]]
+        if {$gap < $best} {
+          set best $gap
+          set pick [list $i $j]
         }
       }
-      if {$pick eq {}} {
-        break
-      }
-      lassign $pick i j
-      lappend level [join_pair [lindex $rest $i] [lindex $rest $j] $prefix [incr index]]
-      set rest [lreplace [lreplace $rest $j $j] $i $i]
     }
-    if {[llength $level] == 0} {
-      set rest [list [lindex $rest 0] [invert_signal [lindex $rest 1] $prefix [incr index]]]
+    if {$pick eq {}} {
+      error "eco: $prefix has no pair left to join"
     }
-    set signals [concat $level $rest]
+    lassign $pick i j
+    lappend level [join_pair [lindex $rest $i] [lindex $rest $j] $prefix [incr index]]
+    set rest [lreplace [lreplace $rest $j $j] $i $i]
   }
-  list [lindex $signals 0] $index
+  list $level $rest
+}
+
+# Build the OR of the inputs as a tree of depth 5 that ends active-low
+# Levels 1, 3 and 5 are NOR gates and levels 2 and 4 NAND gates, so every
+# input enters at a NOR level and the tree needs no inverter. Of n inputs,
+# 4k enter at level 1 and 8 - k at level 3, where n = 8 + 3k. Every input
+# is a register output of E3 and arrives at the same time, so the depth
+# alone sets the tree's delay.
+proc or_tree {signals prefix} {
+  set count [llength $signals]
+  set late [expr {$count - 8}]
+  if {$late < 0 || $late % 3 != 0 || $late / 3 > 8} {
+    error "eco: $prefix has $count round inputs, which no depth-5 tree of two-input gates takes"
+  }
+  set early_pairs [expr {2 * ($late / 3)}]
+  set index 0
+  lassign [join_level $signals $early_pairs $prefix index] level1 raw
+  lassign [join_level $level1 [expr {$early_pairs / 2}] $prefix index] level2 rest
+  lassign [join_level [concat $level2 $raw] 4 $prefix index] level3 rest
+  lassign [join_level $level3 2 $prefix index] level4 rest
+  lassign [join_level $level4 1 $prefix index] level5 rest
+  puts "eco: $prefix OR tree of $count inputs, $early_pairs pairs at level 1 and [llength $raw] inputs at level 3"
+  list [lindex $level5 0] $index
 }
 
 foreach slot {0 1} {
@@ -131,34 +122,28 @@ foreach slot {0 1} {
   }
   set load_places [lmap iterm $adder_loads {inst_centre [$iterm getInst]}]
   supply_near $eco_group [concat [lmap signal $signals {lindex $signal 2}] [list [driver_place $carry_in]] $load_places]
-  lassign [or_tree $signals $prefix] any index
-  if {[lindex $any 1] eq "none"} {
-    set any [invert_signal $any $prefix [incr index]]
-  }
+  lassign [or_tree $signals $prefix] none index
 
-  # AND the OR with the carry-in next to the adder, in one mux where one is
-  # in reach, else in a NAND and an inverter
-  set any_net [lindex $any 0]
-  set points [concat [list [lindex $any 2] [driver_place $carry_in]] $load_places]
+  # Join the tree with round_carry_in beside the adder
+  # round_carry = round_carry_in AND NOT none, which a NOR gives from the
+  # inverse of round_carry_in. The inverter sits on the register output,
+  # which has time to spare, and not on the late side.
+  set none_net [lindex $none 0]
   set carry [eco_new_net $prefix.round_carry]
-  set purpose "$prefix.round_carry, round_carry_in AND [$any_net getName]"
-  if {[catch {take_spare sg13g2_mux2_1 $points $purpose} inst]} {
-    puts "eco: no mux in reach for $prefix.round_carry, taking a NAND and an inverter"
-    set inst [take_spare sg13g2_nand2_1 $points $purpose]
-  }
-  if {[[$inst getMaster] getName] eq "sg13g2_mux2_1"} {
-    foreach {pin net} [list S $carry_in A0 $carry_in A1 $any_net X $carry] {
-      eco_connect $inst $pin $net
-    }
+  set gate [take_spare {sg13g2_nor2_1 sg13g2_a21oi_1} [concat [list [lindex $none 2] [driver_place $carry_in]] $load_places] \
+    "$prefix.round_carry, round_carry_in AND NOT [$none_net getName]"]
+  set carry_in_n [eco_new_net $prefix.round_carry_in_n]
+  set inverter [take_spare sg13g2_inv_1 [list [driver_place $carry_in] [inst_centre $gate]] \
+    "$prefix.round_carry_in_n, inverse of [$carry_in getName]"]
+  eco_connect $inverter A $carry_in
+  eco_connect $inverter Y $carry_in_n
+  if {[[$gate getMaster] getName] eq "sg13g2_a21oi_1"} {
+    set pins [list A1 $carry_in_n A2 $carry_in_n B1 $none_net Y $carry]
   } else {
-    set carry_n [eco_new_net $prefix.round_or_[incr index]]
-    foreach {pin net} [list A $carry_in B $any_net Y $carry_n] {
-      eco_connect $inst $pin $net
-    }
-    set inverter [take_spare sg13g2_inv_1 [concat [list [inst_centre $inst]] $load_places] \
-      "$prefix.round_carry, inverse of [$carry_n getName]"]
-    eco_connect $inverter A $carry_n
-    eco_connect $inverter Y $carry
+    set pins [list A $carry_in_n B $none_net Y $carry]
+  }
+  foreach {pin net} $pins {
+    eco_connect $gate $pin $net
   }
 
   # Move the adder's carry-in pins to the new carry
