@@ -266,6 +266,24 @@ signoff: layout a1-layout a1-synth
 
 .PHONY: signoff signoff-a0 signoff-a1 equiv-final
 
+# Revision A0's results against another build of them, byte for byte
+COMPARE_FILES := synth/exu_synth.v flow/final.def flow/final.gds flow/final.v flow/final.spef flow/exu.lef
+
+compare-a0:
+	@if [ -z "$(COMPARE_BUILD)" ]; then echo "compare-a0: FAIL, COMPARE_BUILD names no build"; exit 1; fi
+	@failed=0; \
+	for file in $(COMPARE_FILES); do \
+	  if cmp -s $(BUILD)/$$file $(COMPARE_BUILD)/$$file; then \
+	    echo "compare-a0: same     $$(sha256sum $(BUILD)/$$file | cut -c1-16)  $$file"; \
+	  else \
+	    echo "compare-a0: DIFFERS  $$file"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "compare-a0: FAIL, $$failed files differ from $(COMPARE_BUILD)"; exit 1; fi; \
+	echo "compare-a0: PASS, $(words $(COMPARE_FILES)) files equal those of $(COMPARE_BUILD)"
+
+.PHONY: compare-a0
+
 include tb/bench.mk
 include eco/eco.mk
 include eco/layout.mk
