@@ -7,7 +7,9 @@ through it and reported only faults that they could show. A second reading
 of the plan and the requirements later added cases R2-1 to R2-3. The
 read-data change and the floorplan fitted to the die-area goal changed the
 architecture, and a reviewer who had no part in them read both against the
-requirements, which added cases R3-1 to R3-10. Each row
+requirements, which added cases R3-1 to R3-10. A reading of the
+122.88 MHz speed grade against the requirements, the plan and the limits
+added cases R4-1 to R4-3. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row is closed only when that test or run exists and passes.
 
@@ -42,15 +44,15 @@ covers it. A row is closed only when that test or run exists and passes.
    * - DR-4
      - The revision A1 clear bits need ``ring_clk`` flops, and every spare flop was on ``core_clk``. Unloaded reserved bits are removed by synthesis
      - serious
-     - spare clusters beside the ring logic carry ``ring_clk`` flops on chain 7, and the reserved control bits are kept registers that reach the core
-     - the placed-design check (``make layout-check``) counts the ``ring_clk`` spare flops on chain 7. The revision A1 ECO that uses them is not written yet
-     - open
+     - spare clusters beside the ring logic carry ``ring_clk`` flops on chain 7, and the reserved control bits are kept registers that reach the core. Revision A1 then needed no ``ring_clk`` flop. Its sticky flags are ``core_clk`` registers on the spare flops of clusters ``sat0`` to ``sat3``, and the clear reaches them as ``ctrl_valid`` and ``ctrl_spare`` through the existing control crossing. The three ``ring_clk`` spares (``spare_ring_0_flop_6``, ``spare_ring_2_flop_6`` and ``spare_ring_4_flop_6``, at x 1326.7, 1378.6 and 1349.3 um, y 283.5, 283.5 and 275.9 um) stay free
+     - ``make layout-check`` keeps all 97 flops of chain 7 on ``ring_clk``, the three spares among them. SIGNOFF PASS exu-a1 in the release run of d760b8a (``runs/closure.rst``)
+     - closed
    * - DR-5
      - 40 um bank channels overflow at their mouths, and IMEM0 sat on the back of the top X bank
      - serious
      - 80 um channels, and both IMEMs stacked in the north centre with an 80 um channel under each
-     - global route of the placed design (``make groute``), run record ``runs/groute-congestion.rst``
-     - open: the bank channels route, but the canyon east of the IMEM stack still overflows. Detailed routing closes it with no violations
+     - global route of the placement (``make groute``) and of the routing stage (``make layout``) at e266dc8 and d760b8a, run record ``runs/groute-congestion.rst``
+     - open while ``signoff/pending`` lists ``groute_overflow``: 1 track over the adjusted capacity on 1 gcell edge, which still has free tracks, where the lower X bank pair's channel opens east. The routing stage runs without the congestion allowance, and detailed routing ends with no violations
    * - DR-6
      - Radix-4 Booth leaves 13 rows. With the accumulator, E2 needed three more compressor levels, about 8.3 ns of 8.42
      - serious
@@ -198,6 +200,24 @@ covers it. A row is closed only when that test or run exists and passes.
    * - R3-10
      - The ring side's new-status strobe is the XOR of two flops cleared by the ring link reset, not a register. Their clears arrive up to 0.23 ns apart at slow, and a ``ring_clk`` edge inside that window loads the status holding word, which the core side reloads in every cycle of a core reset
      - minor
-     - none in A0 or A1, because the RTL is frozen and a metal-only change cannot add the register. The loaded word is a status word of the core in reset, and the next word replaces it within 8 ring cycles. The interface and the plan now say which strobe is a register
-     - ``make reset-arrival`` gives the spread. No simulation of the window was run
+     - none in A0 or A1. The loaded word is a status word of the core in reset, and the next word replaces it within 8 ring cycles. The interface and the plan say which strobe is a register. A metal-only fix is possible, since the three free ``ring_clk`` spare flops lie within the ECO's 120 um reach of the strobe's two flops, its XNOR ``_28993_`` and the 19 load enables (``spare_ring_2_flop_6`` is nearest, 102 um from the box of the two flops and the XNOR). A registered strobe, cleared by ``ring_link_reset_n``, would load each status word one ring cycle later, and ``status_seen_q`` would have to toggle with that load, or the core could replace ``status_hold_q`` first. The ring would then see each status word and its acknowledge one ring cycle later, which needs a testbench change. The testbench is locked for the 122.88 MHz speed grade, so the fix waits for a later release
+     - ``make reset-arrival`` gives the spread. The spare distances were measured on the routed A0 DEF with the ECO's Manhattan gap to a box of cell centres. No simulation of the window or of a registered strobe was run
      - open
+   * - R4-1
+     - The crossing bounds of 8.68 ns are justified as one functional ``core_clk`` period, which is 0.54 ns wrong in ``func122``, and editing the crossing constraints changes an input of A0's synthesis and layout
+     - moderate
+     - the bound stays 8.68 ns in every mode, and its comment gives the reason at both grades: the receiving side acts at least two of its own edges after capture, 16.28 ns at 122.88 MHz. Only comments and the new mode file change in A0's constraints
+     - A0 rebuilt from the new constraints gives a synthesized netlist, final DEF, merged GDS, netlist, SPEF and LEF byte for byte those of release 1.0's layouts rebuilt from d760b8a (``runs/speed-grade.rst``)
+     - closed
+   * - R4-2
+     - Release 1.0 cannot be signed off again beside the new limits, because its configurations lack ``func122``
+     - moderate
+     - release 1.0's layouts are rebuilt from d760b8a in a separate clone (``make layout a1-layout``) and compared file by file, with no sign-off there. Release 1.0's sign-off rests on its recorded release runs
+     - the same comparison (``runs/speed-grade.rst``)
+     - closed
+   * - R4-3
+     - A depth-5 OR tree of like-polarity NOR and NAND spares ends active-low, and the A1 ECO joined only an active-high OR, leaving an inverter or a mux select on the late side
+     - minor
+     - the round ECO builds the tree by depth, NOR and NAND levels alternating with every input at a NOR level, inverts ``round_carry_in`` and joins both in one NOR-type gate beside the adder
+     - A1's worst round paths at ``func122`` before and after (``make a1-paths``, ``runs/speed-grade.rst``)
+     - closed

@@ -123,6 +123,36 @@ the diagnosis and the fix that followed.
      - 0
      - 47.6%
      - ``closure.rst``
+   * - 122.88 MHz grade: A0 rebuilt, compared with release 1.0's layouts
+     - b11201d
+     - GDS, byte for byte release 1.0's
+     - +0.616 (``func122``)
+     - 0
+     - +0.108
+     - 1 at the routing stage
+     - 0
+     - 47.6%
+     - ``speed-grade.rst``
+   * - A1 round tree by depth
+     - 73697da
+     - GDS
+     - round +0.028 to +0.450 (``func122``, ``make a1-paths``)
+     - 0
+     - 
+     - 
+     - 0
+     - 68 spares
+     - ``speed-grade.rst``
+   * - record runs of A0 and A1 at both grades
+     - b11201d, b285a5f
+     - GDS with fill, SIGNOFF PASS twice
+     - +0.616, +0.406 (``func122``)
+     - 0
+     - +0.108, +0.113
+     - 1 at the routing stage
+     - 0
+     - 47.6%
+     - ``speed-grade.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

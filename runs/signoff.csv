@@ -3,27 +3,27 @@ exu,bench_macs_per_sample,4800
 exu,cell_area_um2,618444
 exu,core_area_um2,2.3198e+06
 exu,die_area_um2,2.36178e+06
-exu,excepted_endpoints,1520
-exu,exceptions,12
+exu,excepted_endpoints,1626
+exu,exceptions,14
 exu,hold_slack_ns,0.107782
 exu,max_delays_ns,8.68
 exu,period_ns,8.68
 exu,power_mw,28.4796
-exu,setup_slack_ns,1.15803
+exu,setup_slack_ns,0.616026
 exu,synth_cells,30820
-exu,timed_endpoints,21515
+exu,timed_endpoints,32275
 exu,wire_length_um,2.79876e+06
 exu-a1,bench_macs_per_sample,4800
 exu-a1,cell_area_um2,618444
 exu-a1,core_area_um2,2.3198e+06
 exu-a1,die_area_um2,2.36178e+06
-exu-a1,excepted_endpoints,1528
-exu-a1,exceptions,12
+exu-a1,excepted_endpoints,1634
+exu-a1,exceptions,14
 exu-a1,hold_slack_ns,0.112991
 exu-a1,max_delays_ns,8.68
 exu-a1,period_ns,8.68
-exu-a1,power_mw,28.4929
-exu-a1,setup_slack_ns,0.561266
+exu-a1,power_mw,28.49
+exu-a1,setup_slack_ns,0.405978
 exu-a1,synth_cells,31021
-exu-a1,timed_endpoints,21531
-exu-a1,wire_length_um,2.80832e+06
+exu-a1,timed_endpoints,32299
+exu-a1,wire_length_um,2.8082e+06

@@ -2,7 +2,8 @@
 
 Aalborg-EXU is the execute cluster of a four-slot VLIW audio DSP core, with
 its instruction memory and its X and Y data memories, in IHP SG13G2 at
-115.2 MHz (8.68 ns). Each cycle it issues one 128-bit bundle of four
+115.2 MHz (8.68 ns), with a faster speed grade at 122.88 MHz (8.138 ns) on
+the same layout. Each cycle it issues one 128-bit bundle of four
 operations: two slots with an ALU and a 24 x 24 multiply-accumulate into
 56-bit accumulators, and two load/store slots with modulo address generators,
 one of which also branches, loops and moves stream data. Ten SRAMs hold 512
@@ -20,43 +21,53 @@ sticky saturation flag for each slot (the Revision A1 section of
 
 ## Targets and results
 
-Figures come from the sign-off runs named in the last column. "Release" is
+Figures come from the sign-off runs named in the last column. "Record" is
+`signoff run --record` of both configurations on the working tree after
+the 122.88 MHz grade was added (A0 after commit b11201d, whose layout is
+release 1.0's byte for byte, and A1 after commit b285a5f); their figures are
+in `runs/signoff.csv` and `runs/speed-grade.rst`. "Release 1.0" is
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-d760b8a, which ran `signoff run --release` on both configurations (see
-Release 1.0 below). "Record runs" are `signoff run --record` of both on the
-layout of commit e266dc8, before density fill; their figures are in
-`runs/signoff.csv`, and the release runs agreed with them within the record
-check's 2%. Run records are in `runs/`.
+d760b8a (`runs/closure.rst`), whose layouts and figures at 115.2 MHz the
+record runs repeat. Run records are in `runs/`.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| core clock, setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +1.158 ns | +0.561 ns | release |
-| hold at slow and fast, 50 ps uncertainty | met | +0.108 ns fast, +0.352 ns slow | +0.113 ns fast, +0.354 ns slow | release |
-| scan shift mode, both clocks 40 ns | met | setup +3.48 ns, hold +0.108 ns | setup +3.48 ns, hold +0.113 ns | release |
-| throughput | 4,800 MACs per 48 kHz sample | 4,800 | 4,800 | `test=workload`, release |
-| size | about 31,000 cells | 30,820 synthesized, 28,377 without buffers and ties | 31,021, 28,643 | release |
-| outline, die-area goal | at most 2,367,000 um2, 1.3:1 | 1,753.44 x 1,346.94 um, 2,361,778 um2 (1.30:1) | same, frozen | release |
+| core clock at 115.2 MHz (`func`), setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +1.158 ns | +0.948 ns | record |
+| core clock at 122.88 MHz (`func122`), setup at slow | 8.138 ns | +0.616 ns | +0.406 ns | record |
+| hold at slow and fast, 50 ps uncertainty, every mode | met | +0.108 ns fast, +0.352 ns slow | +0.113 ns fast, +0.352 ns slow | record |
+| scan shift mode, both clocks 40 ns | met | setup +3.48 ns, hold +0.108 ns | setup +3.48 ns, hold +0.113 ns | record |
+| throughput at 115.2 MHz | 4,800 MACs per 48 kHz sample | 4,800 | 4,800 | `test=workload`, record |
+| throughput at 122.88 MHz | 2,560 cycles per sample | 5,120: the workload's 2.0 MACs per cycle (96 more MACs in 48 more cycles per pass) times 2,560 | 5,120 | `test=workload`, record |
+| size | about 31,000 cells | 30,820 synthesized, 28,377 without buffers and ties | 31,021, 28,643 | record |
+| outline, die-area goal | at most 2,367,000 um2, 1.3:1 | 1,753.44 x 1,346.94 um, 2,361,778 um2 (1.30:1) | same, frozen | record |
 | utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows, 49.6% of the rows alone | same cells | `make layout-check` at e266dc8 |
-| global-route overflow at the routing stage | none | 1 track over the adjusted capacity, on an edge with free tracks (open) | only ECO nets rerouted | `make layout` at e266dc8 and d760b8a |
-| keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same | `make layout-check`, release |
-| static IR drop | within 3% per rail | 0.13% (1.50 mV) from the generated feed points | 0.13% | release |
+| global-route overflow at the routing stage | none | 1 track over the adjusted capacity, on an edge with free tracks (open) | only ECO nets rerouted | `make layout` at e266dc8, d760b8a and b11201d |
+| keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same | `make layout-check`, record |
+| static IR drop | within 3% per rail | 0.13% (1.50 mV) from the generated feed points | 0.13% | record |
 | spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 68 of 1,366 used, 65 within 60 um | `make layout-check`, `doc/spare_cells.rst` |
-| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25% | met, port skew 0.086 ns | met | release |
-| DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC, LVS clean | release |
-| layout below Metal1 | A1 equal to A0 | | identical; Metal2 to Metal5 and Via1 to Via4 differ | `make xor` in the release |
-| equivalence of the final netlist with its RTL | proved | proved, no undecided point | proved | `make equiv-final`, `make a1-equiv` in the release |
-| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 99.3% | release |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release |
-| power at the workload | | 28.5 mW at typical | 28.5 mW | release |
+| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.086 ns | met | record |
+| DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean | record |
+| layout below Metal1 | A1 equal to A0 | | identical; Metal2 to Metal5 and Via1 to Via4 differ | `make xor` after 73697da |
+| A0 layout of the faster grade | release 1.0's | final DEF, merged GDS, netlist, SPEF and LEF byte for byte | | `make compare-a0`, `runs/speed-grade.rst` |
+| equivalence of the final netlist with its RTL | proved | proved, no undecided point | proved | release 1.0 (A0, same netlist), `make a1-equiv` after 73697da |
+| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 99.3% | record |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | record |
+| power at the workload | | 28.5 mW at typical, 115.2 MHz | 28.5 mW | record |
 
 ## Status
 
-Revision A0 and revision A1 each give SIGNOFF PASS in a release run, and
-the project's own checks pass (scan shift through all eight chains, the
-four-state reset checks on the RTL and the placed netlist, the placed-design
-check and the reset arrival at slow and fast). The XOR of the two merged GDS
-shows no difference outside the routing stack, and each final netlist is
-proved equal to its RTL.
+Revision A0 and revision A1 each give SIGNOFF PASS in `func`, `func122` and
+`shift` at every corner in the record runs, and the project's own checks
+pass (scan shift through all eight chains, the four-state reset checks on
+the RTL and the placed netlist, the placed-design check and the reset
+arrival at slow and fast). A0's layout is release 1.0's byte for byte. The
+XOR of the two merged GDS shows no difference outside the routing stack,
+and each final netlist is proved equal to its RTL.
+
+Release 1.1, the clean-checkout run of `make signoff
+SIGNOFF_FLAGS=--release` with the 122.88 MHz grade, has not been run yet.
+Until it is, the 122.88 MHz grade rests on the record runs on the working
+tree, and release 1.0 below is the last release.
 
 Open, and listed in `signoff/pending` or `doc/design_review.rst`:
 
@@ -67,8 +78,11 @@ Open, and listed in `signoff/pending` or `doc/design_review.rst`:
   (`runs/groute-congestion.rst`). The specification asks for none.
 - Review case R3-10: the ring side takes a new status word straight from
   the synchronized toggle, so a ring edge during a reset's assertion skew
-  can load the status word of the core in reset. A metal-only respin cannot
-  add the register that would close it.
+  can load the status word of the core in reset. A free `ring_clk` spare
+  flop is in reach and could register the strobe, but that delays the ring's
+  status and acknowledge by one ring cycle and needs a testbench change,
+  which waits for a later release.
+- Release 1.1 (above).
 
 RTL freeze is declared at commit de3ee90. The one change since, the
 read-data selection of commit 909cf2f, has its reason in
@@ -118,7 +132,9 @@ results to survive a fresh checkout.
 | `make synth` | the synthesized netlist in `build/synth` |
 | `make layout` | revision A0, floorplan to GDS, SPEF, LEF and Liberty views in `build/flow` |
 | `make a1-layout` | revision A1 by the ECO scripts on A0's routed database, in `build/a1/flow` |
-| `make signoff` | both revisions from the RTL to GDS, sign-off of each, the equivalence of each final netlist, the XOR and the project's own checks |
+| `make a1-paths` | the worst round, flag and status paths of revision A1 at the slow corner in `func122` (`PATHS_MODE` names another mode), with their spare stages |
+| `make compare-a0 COMPARE_BUILD=DIR` | revision A0's netlists, DEF, GDS, SPEF and LEF against another build, byte for byte |
+| `make signoff` | both revisions from the RTL to GDS, sign-off of each in `func`, `func122` and `shift`, the equivalence of each final netlist, the XOR and the project's own checks |
 | `make handoff` | the hand-off views of both revisions in `build/handoff` (see `doc/integration.rst`) |
 | `make own-checks` | scan shift through every chain, the four-state reset checks, the placed-design check and the reset arrival |
 
