@@ -162,6 +162,15 @@ at 8.68 ns in every mode, which is safe at both grades because each side
 acts on a word at least two of its own clock edges after it captures the
 toggle.
 
+The timing views are made with the kit's standard-cell Liberty, revision
+0.1.4, which the layout flow reads too. Sign-off timed both revisions with
+the flow platform's copy, revision 0.1.3, and a timing run with 0.1.4 in
+its place also passed every mode, but with less margin: at 122.88 MHz the
+worst internal setup slack at the slow corner is +0.372 ns in A0 and
++0.003 ns in A1 (A1's round path), and hold at fast is +0.080 and +0.082 ns
+(the figures and runs are in the run record of the speed grade). A top that
+times the block flat with 0.1.4 sees these figures.
+
 Port timing
 -----------
 

@@ -153,6 +153,36 @@ the diagnosis and the fix that followed.
      - 0
      - 47.6%
      - ``speed-grade.rst``
+   * - release 1.1, clean clone, both revisions at both grades
+     - 3ffcc68
+     - GDS with fill, SIGNOFF PASS twice (release)
+     - +0.616, +0.406 (``func122``)
+     - 0
+     - +0.108, +0.113
+     - 1 at the routing stage
+     - 0
+     - 47.6%
+     - ``speed-grade.rst``
+   * - power and IR drop at 122.88 MHz, scratch configuration
+     - 3ffcc68
+     - power and ir checks only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30.40 and 30.41 mW, drop 0.134%
+     - ``speed-grade.rst``
+   * - timing with the kit's Liberty 0.1.4, scratch configuration
+     - 3ffcc68
+     - timing checks only, PASS
+     - +0.372, +0.003 (``func122``)
+     - 0
+     - +0.080, +0.082
+     - 
+     - 
+     - 
+     - ``speed-grade.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

@@ -130,7 +130,7 @@ passed with the density rules (0 violations), LVS passed with the SRAMs as
 black boxes, and the A1 XOR fault (a spare moved by one site) was caught.
 ``make own-checks`` on the same A0 layout: 5 passed, 0 failed. Power was
 read at the workload in ``func`` only (28.48 and 28.49 mW at typical,
-115.2 MHz); it was not measured at 122.88 MHz.
+115.2 MHz); for 122.88 MHz see below.
 
 Worst paths
 -----------
@@ -161,10 +161,143 @@ A1, hold at fast, +0.113 ns: from ``u_xmem.axi_bank_q[1][0]`` to
 ``u_xmem.axi_bank_q[2][0]``, the AXI bank-select shift register that the ECO
 did not touch, as in release 1.0.
 
+Power at 122.88 MHz
+-------------------
+
+The sign-off configurations read power in ``func``, so the record runs give
+it at 115.2 MHz only. To read it at the faster grade, ``signoff run
+--only power,ir`` was run on a scratch copy of the configurations of commit
+3ffcc68, whose one change was in the ``[power]`` table of
+``signoff/exu_common.toml``::
+
+   mode = "func122"
+   workload = "+test=workload +seed=12 +period_ns=8.138"
+
+on the layouts of the record runs (A0's equal to release 1.0's), with its
+own output folder. The power check confirmed that the workload ran
+``core_clk`` at 8.138 ns, the period of ``func122``. At typical, with
+extracted parasitics and the activity of the whole workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0, 115.2 MHz (record)
+     - A0, 122.88 MHz
+     - A1, 122.88 MHz
+   * - power
+     - 28.48 mW
+     - 30.40 mW
+     - 30.41 mW
+   * - of it clock network, SRAMs
+     - 5.48, 10.17 mW
+     - 5.84, 10.87 mW
+     - 5.84, 10.87 mW
+   * - energy of the workload
+     - 946.7 nJ in 33.24 us
+     - 946.1 nJ in 31.13 us
+     - 946.4 nJ in 31.13 us
+   * - static IR drop, VDD and VSS
+     - 0.124%, 0.125% (1.50 mV)
+     - 0.132%, 0.134% (1.60 mV)
+     - 0.132%, 0.134% (1.60 mV)
+
+The energy of the workload stays the same and its time falls by the ratio
+of the periods, so power rises by that ratio (6.7%); leakage is 0.01 mW.
+The drop stays far within the 3% budget. The configuration was not changed,
+so that sign-off's recorded power stays the ``func`` figure of the record
+runs; a later release may judge power at ``func122``, the larger load.
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean clone of
+commit 3ffcc68 beside the limits, with ``build/`` linked to an empty
+folder. It built both revisions from the RTL and signed them off, one after
+the other on eight jobs, in 85 minutes::
+
+   SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+   equiv: PASS, build/flow/final.v equals the RTL
+   SIGNOFF PASS exu-a1: 32 passed; not applicable: rebuilt, levels
+   XOR PASS: every layer outside the routing stack is identical, 12 routing layers differ
+   own-checks: 5 passed, 0 failed
+   signoff: 6 passed, 0 failed
+
+Both reports say ``release: true`` and name no check that was not run, and
+the ``record`` check found the figures of ``runs/signoff.csv``: every slack
+in the table of the record runs above came out the same to the picosecond,
+and so did power (28.48 and 28.49 mW), coverage and the mutants. A1's final
+DEF and merged GDS equal those of the record runs' build. In the same
+checkout, ``make compare-a0 COMPARE_BUILD=<release 1.0's build>`` gave::
+
+   compare-a0: PASS, 6 files equal those of /var/cache/exu-r10-build
+
+and ``make a1-views handoff`` wrote both hand-off folders with
+``exu_func.sdc``, ``exu_func122.sdc`` and ``exu_shift.sdc``; each merged GDS
+there equals the one signed off. The own check of reset arrival times
+``func`` only; recovery and removal in ``func122`` are in sign-off's timing
+(recovery +2.95 ns, removal +0.88 ns at slow).
+
+The standard cells' Liberty revision
+------------------------------------
+
+Sign-off's timing reads the flow platform's copy of the kit's
+standard-cell Liberty, revision 0.1.3 (June 2025). The kit in
+``$PDK_ROOT`` holds revision 0.1.4 (November 2025), which synthesis, the
+layout flow, the hand-off timing views and the read-back of the hand-off
+SDC read. The hand-off read-back of A1's ``exu_func122.sdc`` (nominal
+wires, slow corner) gave +0.082 ns where sign-off gave +0.406, so
+``signoff run --only timing`` was run on the release layouts with a scratch
+copy of the configurations of commit 3ffcc68 to which only three
+``[[corner]]`` entries were added, each naming the kit's 0.1.4 file of its
+corner as ``lib``. Worst slack, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and check
+     - A0, 0.1.3 (release)
+     - A0, 0.1.4
+     - A1, 0.1.3 (release)
+     - A1, 0.1.4
+   * - ``func`` setup, slow
+     - +1.158
+     - +0.914
+     - +0.948
+     - +0.545
+   * - ``func122`` setup, slow
+     - +0.616
+     - +0.372
+     - +0.406
+     - +0.003
+   * - ``shift`` setup, slow
+     - +3.478
+     - +3.445
+     - +3.476
+     - +3.443
+   * - hold, fast, every mode
+     - +0.108
+     - +0.080
+     - +0.113
+     - +0.082
+
+All eight timing checks passed in both runs, so both revisions meet every
+mode with either revision of the Liberty, but A1's round path keeps only
+3 ps at 122.88 MHz with 0.1.4. On that path, from
+``g_mac[0].u_slot.e3_acc[23]`` to ``g_mac[0].u_slot.e4_rounded[32]``, the
+register's clock to output takes 0.48 ns, the six spare stages 0.98 ns
+(the joining ``a21oi_1``, which drives two adder pins, 0.31 ns) and the
+34-bit increment, a ripple of ``nand2`` and ``nor2b`` pairs in A0's base
+layers, 5.96 ns. The increment cannot change in a metal-only respin. Taking
+``round_lsb`` into the tree at level 3, as the worst-paths section says,
+and a stronger free NOR-type gate for the join would widen it by a few
+tenths of a nanosecond. A later release may also make sign-off read the
+kit's revision, so that it times with the views that the layout was
+closed with. The release figures stand as sign-off's, and the thinner
+margin is listed as open in the README.
+
 Not run
 -------
 
-- The release run of both revisions from a clean checkout with
-  ``--release`` (release 1.1) was not run. The runs above are on the
-  working tree.
+- Reset arrival (own check) at 122.88 MHz; see Release 1.1.
 - No gate-level simulation with delays was run at either grade.
