@@ -92,24 +92,29 @@ power-sources-check:
 	python3 flow/power_sources.py --check --def $(POWER_DEF) --toml $(POWER_TOML)
 
 # Reset arrival at the clear pins, design review rows R2-1 and R2-2
-# One session a corner, on revision A0 unless RESET_ARRIVAL_FLOW names
-# another layout folder. RESET_SPREAD_BOUND_NS replaces the one-period bound.
+# One session a corner and mode, on revision A0 unless RESET_ARRIVAL_FLOW
+# names another layout folder. The bound is one period of the mode's clock;
+# RESET_SPREAD_BOUND_NS replaces it.
 RESET_ARRIVAL_DIR := $(CHECKS_DIR)/reset_arrival
 RESET_ARRIVAL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+RESET_ARRIVAL_MODES := func func122
 RESET_ARRIVAL_FLOW ?= $(FLOW_DIR)
 
 reset-arrival: checks/reset_arrival.tcl
 	mkdir -p $(RESET_ARRIVAL_DIR)
 	@failed=0; \
+	for mode in $(RESET_ARRIVAL_MODES); do \
 	for corner in $(RESET_ARRIVAL_CORNERS); do \
-	  if ! FLOW_DIR=$(RESET_ARRIVAL_FLOW) RESET_CORNER=$$corner RESET_REPORT=$(RESET_ARRIVAL_DIR)/$$corner.rpt \
+	  if ! FLOW_DIR=$(RESET_ARRIVAL_FLOW) RESET_CORNER=$$corner RESET_MODE=$$mode \
+	      RESET_REPORT=$(RESET_ARRIVAL_DIR)/$${mode}_$$corner.rpt \
 	      RESET_THREADS=$(HANDOFF_THREADS) $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit \
-	      checks/reset_arrival.tcl > $(RESET_ARRIVAL_DIR)/$$corner.log 2>&1; then \
+	      checks/reset_arrival.tcl > $(RESET_ARRIVAL_DIR)/$${mode}_$$corner.log 2>&1; then \
 	    failed=$$((failed + 1)); fi; \
-	  grep -E '^(reset-arrival|RESET-ARRIVAL)' $(RESET_ARRIVAL_DIR)/$$corner.log \
-	    || { tail -5 $(RESET_ARRIVAL_DIR)/$$corner.log; failed=$$((failed + 1)); }; \
+	  grep -E '^(reset-arrival|RESET-ARRIVAL)' $(RESET_ARRIVAL_DIR)/$${mode}_$$corner.log \
+	    || { tail -5 $(RESET_ARRIVAL_DIR)/$${mode}_$$corner.log; failed=$$((failed + 1)); }; \
+	done; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "reset-arrival: FAIL, see $(RESET_ARRIVAL_DIR)"; exit 1; fi; \
-	echo "reset-arrival: PASS at $(RESET_ARRIVAL_CORNERS)"
+	echo "reset-arrival: PASS in $(RESET_ARRIVAL_MODES) at $(RESET_ARRIVAL_CORNERS)"
 
 .PHONY: a1-views handoff handoff-A0 handoff-A1 power-sources power-sources-check reset-arrival

@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 set corner $::env(RESET_CORNER)
+set mode [expr {[info exists ::env(RESET_MODE)] ? $::env(RESET_MODE) : "func"}]
 set report_file $::env(RESET_REPORT)
 set_thread_count [expr {[info exists ::env(RESET_THREADS)] ? $::env(RESET_THREADS) : 2}]
 set failures {}
@@ -20,14 +21,14 @@ foreach master $sram_masters {
 }
 
 # Read the final netlist and its wires
-puts "reset-arrival: $flow_dir/final.v with $flow_dir/final.spef at $corner"
+puts "reset-arrival: $flow_dir/final.v with $flow_dir/final.spef at $corner in $mode"
 read_verilog $flow_dir/final.v
 link_design $design
 read_spef $flow_dir/final.spef
 
-# Time the functional mode on the built trees
+# Time a functional mode (func or func122) on the built trees
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Reset nets and the registers that R2-1 and R2-2 name
@@ -241,7 +242,7 @@ foreach {review net patterns sink_pin assertion required} $groups {
 
 # Write the report
 set channel [open $report_file w]
-puts $channel "Reset arrival at $corner, functional mode, [file normalize $flow_dir]/final.v with final.spef"
+puts $channel "Reset arrival at $corner, mode $mode, [file normalize $flow_dir]/final.v with final.spef"
 puts $channel "Arrivals in ns from the launching clock edge (release, assertion by a register) or from the reset port (assertion of a link reset)."
 puts $channel "The wires are the nominal extraction at every corner. The bound is one period of the domain's clock unless RESET_SPREAD_BOUND_NS is set."
 puts $channel ""
@@ -264,7 +265,7 @@ foreach failure $failures {
   puts $channel "FAIL $failure"
 }
 set verdict [expr {[llength $failures] || ![llength $summaries] ? "FAIL" : "PASS"}]
-puts $channel "RESET-ARRIVAL $verdict $corner"
+puts $channel "RESET-ARRIVAL $verdict $corner $mode"
 close $channel
 
 # Report the verdict
@@ -276,5 +277,5 @@ foreach line $summaries {
 foreach failure $failures {
   puts "reset-arrival: FAIL $failure"
 }
-puts "RESET-ARRIVAL $verdict $corner ($report_file)"
+puts "RESET-ARRIVAL $verdict $corner $mode ($report_file)"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -234,9 +234,18 @@ checkout, ``make compare-a0 COMPARE_BUILD=<release 1.0's build>`` gave::
 
 and ``make a1-views handoff`` wrote both hand-off folders with
 ``exu_func.sdc``, ``exu_func122.sdc`` and ``exu_shift.sdc``; each merged GDS
-there equals the one signed off. The own check of reset arrival times
-``func`` only; recovery and removal in ``func122`` are in sign-off's timing
-(recovery +2.95 ns, removal +0.88 ns at slow).
+there equals the one signed off. The own check of reset arrival in the
+release run timed ``func`` only; recovery and removal in ``func122`` were
+in sign-off's timing (recovery +2.95 ns, removal +0.88 ns at slow).
+
+After the release, ``make reset-arrival`` times both functional modes, the
+bound being one period of the mode's clock. Run on the release's A0 layout
+(the same files, in the working tree's build), it passed in ``func`` and
+``func122`` at slow and fast. In ``func122`` at slow the core reset reaches
+its 553 clear pins within 3.383 ns (bound 8.138 ns) with +3.069 ns of
+recovery slack, and the early memory reset keeps +3.901 ns of setup; the
+link resets are as in ``func``. Given a bound of 1 ns, the ``func122`` run
+failed, as it should.
 
 The standard cells' Liberty revision
 ------------------------------------
@@ -299,5 +308,6 @@ margin is listed as open in the README.
 Not run
 -------
 
-- Reset arrival (own check) at 122.88 MHz; see Release 1.1.
+- The release run's own checks timed reset arrival in ``func`` only; the
+  ``func122`` figures above come from a later run on the same layout.
 - No gate-level simulation with delays was run at either grade.

@@ -59,8 +59,9 @@ Release 1.1 is the last release. Revision A0 and revision A1 each give
 SIGNOFF PASS with `--release` in `func`, `func122` and `shift` at every
 corner, and the project's own checks pass (scan shift through all eight
 chains, the four-state reset checks on the RTL and the placed netlist, the
-placed-design check and the reset arrival at slow and fast). A0's layout is
-release 1.0's byte for byte. The XOR of the two merged GDS shows no
+placed-design check and the reset arrival at slow and fast, which the
+release run timed in `func` and which now also times `func122`). A0's
+layout is release 1.0's byte for byte. The XOR of the two merged GDS shows no
 difference outside the routing stack, and each final netlist is proved
 equal to its RTL.
 
