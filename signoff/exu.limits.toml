@@ -92,3 +92,24 @@ min = 4800
 [[goal]]
 figure = "die_area_um2"
 max = 2367000
+
+# Corners: slow (1.08 V, 125 C), typical and fast, each timed with the
+# standard-cell Liberty of the process kit itself, the revision that
+# synthesis, layout and the hand-off views read
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
