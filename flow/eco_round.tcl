@@ -70,6 +70,23 @@ proc join_level {signals pairs prefix index_name} {
   list $level $rest
 }
 
+# Whether a carry-in load starts the increment's ripple: a two-input AND or
+# NAND whose other input is round_lsb
+proc ripple_start {iterm lsb} {
+  set inst [$iterm getInst]
+  if {![regexp {^sg13g2_n?and2_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && ![$other isClocked] && $other ne $iterm && [$other getNet] ne "NULL"} {
+      if {[[$other getNet] getName] eq [$lsb getName]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Build the OR of the inputs as a tree of depth 5 that ends active-low
 # Levels 1, 3 and 5 are NOR gates and levels 2 and 4 NAND gates, so every
 # input enters at a NOR level and the tree needs no inverter. Of n inputs,
@@ -146,10 +163,27 @@ foreach slot {0 1} {
     eco_connect $gate $pin $net
   }
 
-  # Move the adder's carry-in pins to the new carry
+  # Move the sum's carry-in pin to the new carry, and leave the ripple on
+  # round_carry_in. An AND or NAND of round_lsb with the carry starts the
+  # increment's ripple, and round_lsb AND round_carry equals round_lsb AND
+  # round_carry_in, since round_carry = round_carry_in AND (round_lsb OR
+  # sticky). Only the sum of bit 0 needs the tree's result, so the tree stays
+  # off the 34-bit ripple.
+  set moved 0
+  set kept {}
   foreach iterm $adder_loads {
-    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $carry
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[ripple_start $iterm $lsb]} {
+      lappend kept "[$inst getName]/$pin"
+      continue
+    }
+    eco_connect $inst $pin $carry
+    incr moved
+  }
+  if {$moved == 0 || [llength $kept] == 0} {
+    error "eco: $prefix has $moved sum pins and [llength $kept] ripple pins on round_carry_in, not one of each kind at least"
   }
   puts "eco: slot $slot rounds half to even through [expr {[llength $eco_taken] - $taken_before}] gates,\
-    [llength $adder_loads] adder pins moved"
+    $moved sum pins moved, ripple pins kept on round_carry_in: [join $kept {, }]"
 }
