@@ -4,15 +4,14 @@ source flow/config.tcl
 set_thread_count $thread_count
 
 # Read the views that sign-off times with
-# The flow's stages read the kit's own slow Liberty, which times these
-# paths about 0.4 ns slower than the flow platform's copy that sign-off
-# reads. The paths are reported as sign-off sees them.
+# Sign-off times every corner with the process kit's own Liberty, standard
+# cells and SRAMs, the files that the flow's stages read too.
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters {
   read_lef $kit_dir/sg13g2_sram/lef/$master.lef
 }
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach master $sram_masters {
   read_liberty $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
@@ -45,10 +44,22 @@ proc report_group {title check args} {
 
 file delete $paths_report
 
-# Round carry of each MAC slot
+# Rounded result of each MAC slot, the worst path to any bit of e4_rounded
+# The round carry reaches bit 0 alone, and the increment's ripple carries
+# the rest, so the paths are taken at the register inputs and not through
+# one net.
+foreach slot {0 1} {
+  set ends [get_pins -quiet "g_mac\\\[$slot\\\].u_slot.e4_rounded*/D"]
+  if {[llength $ends] == 0} {
+    error "eco-paths: no e4_rounded register in slot $slot"
+  }
+  report_group "rounded result, slot $slot ([llength $ends] registers)" max -to $ends
+}
+
+# The spare tree's own path in each slot, through round_carry to bit 0
 foreach slot {0 1} {
   set carry [get_nets "g_mac\\\[$slot\\\].u_slot.round_carry"]
-  report_group "round carry, slot $slot" max -through $carry
+  report_group "round carry into bit 0, slot $slot" max -through $carry
 }
 
 # Saturation flags, from each event to its flag flop
