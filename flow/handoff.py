@@ -2,6 +2,7 @@
 """Hand-off folder of one revision."""
 
 import argparse
+import datetime
 import hashlib
 import json
 import os
@@ -78,11 +79,18 @@ def check_inputs(args):
     return files, report
 
 
+def written_at(signoff_dir):
+    stamp = os.path.getmtime(os.path.join(signoff_dir, "report.json"))
+    return datetime.datetime.fromtimestamp(stamp, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+
+
 def summary_text(report, signoff_dir):
     checks = report.get("checks", {})
     lines = [
         f"Sign-off of {report.get('name')} (top {report.get('top')}), signoff {report.get('version')}",
         f"Report: {signoff_dir}/report.json, handed off as signoff_report.json",
+        f"Run: {'release run (--release)' if report.get('release') is True else 'not a release run'}, "
+        f"report written {written_at(signoff_dir)}, sha256 {sha256(os.path.join(signoff_dir, 'report.json'))}",
         f"Verdict: {report.get('verdict')}" + ("" if report.get("verdict") in VERDICTS else ", NOT SIGNED OFF"),
         f"Not run: {', '.join(report.get('not_run', [])) or 'none'}",
         "",
