@@ -9,7 +9,9 @@ read-data change and the floorplan fitted to the die-area goal changed the
 architecture, and a reviewer who had no part in them read both against the
 requirements, which added cases R3-1 to R3-10. A reading of the
 122.88 MHz speed grade against the requirements, the plan and the limits
-added cases R4-1 to R4-3. Each row
+added cases R4-1 to R4-3. A reading of sign-off with the kit's own Liberty
+at every corner against the requirements, the plan and the new limits added
+cases R5-1 to R5-5. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row is closed only when that test or run exists and passes.
 
@@ -220,4 +222,34 @@ covers it. A row is closed only when that test or run exists and passes.
      - minor
      - the round ECO builds the tree by depth, NOR and NAND levels alternating with every input at a NOR level, inverts ``round_carry_in`` and joins both in one NOR-type gate beside the adder
      - A1's worst round paths at ``func122`` before and after (``make a1-paths``, ``runs/speed-grade.rst``)
+     - closed
+   * - R5-1
+     - The increment's first ripple gate needs only ``round_lsb AND round_carry_in``, yet A1 fed it ``round_carry``, so the spare OR tree and its join sat in series with the 34-bit ripple for no purpose; with the kit's Liberty A1 kept +0.003 ns at ``func122``
+     - serious
+     - the round ECO moves only the xor2 of bit 0 to ``round_carry`` and leaves the AND or NAND that starts the ripple on ``round_carry_in``. Identity: ``round_carry = round_carry_in AND (round_lsb OR sticky)``, so ``round_lsb AND round_carry = round_lsb AND round_carry_in``. No spare is taken and none freed
+     - ``make a1-equiv`` EQUIVALENT; A1's worst ``func122`` paths to ``e4_rounded`` at slow with the kit's Liberty before and after (``make a1-paths``, ``runs/kit-liberty.rst``)
+     - closed
+   * - R5-2
+     - The A1 path report followed the net ``round_carry``, which after the fix reaches bit 0 alone and would show a gain that the ripple does not have
+     - moderate
+     - ``make a1-paths`` reports each slot's worst path to any ``e4_rounded`` D pin, then the tree's own path to bit 0 and the flag paths
+     - the report before and after, its worst A1 path compared with sign-off's (``runs/kit-liberty.rst``)
+     - closed
+   * - R5-3
+     - Sign-off takes a macro's Liberty from the flow platform's folder before the kit's, so the 512x64 IMEM banks were timed with the platform's copies, whose ``A_DOUT`` ``max_capacitance`` is a string
+     - moderate
+     - both ``[[macro]]`` entries of the sign-off configurations name the kit's SRAM Liberty by role; the timing readers of the project and the files they read are listed in the integration guide, Timing views
+     - the list of timing readers and the release run
+     - closed
+   * - R5-4
+     - A hand-off built before the release run would carry the record run's sign-off report
+     - moderate
+     - ``make a1-views handoff`` runs after the release run, in the same checkout
+     - the hand-off summaries name the release run's report
+     - open until the release's hand-off is built
+   * - R5-5
+     - Rewriting past run records to the kit's Liberty would misstate what release 1.1 signed off
+     - minor
+     - past records stay as they were run; the kit-Liberty figures go into a new run record, ``runs/kit-liberty.rst``
+     - none, a rule for the records
      - closed

@@ -162,14 +162,64 @@ at 8.68 ns in every mode, which is safe at both grades because each side
 acts on a word at least two of its own clock edges after it captures the
 toggle.
 
-The timing views are made with the kit's standard-cell Liberty, revision
-0.1.4, which the layout flow reads too. Sign-off timed both revisions with
-the flow platform's copy, revision 0.1.3, and a timing run with 0.1.4 in
-its place also passed every mode, but with less margin: at 122.88 MHz the
-worst internal setup slack at the slow corner is +0.372 ns in A0 and
-+0.003 ns in A1 (A1's round path), and hold at fast is +0.080 and +0.082 ns
-(the figures and runs are in the run record of the speed grade). A top that
-times the block flat with 0.1.4 sees these figures.
+Liberty
+-------
+
+Every reader of timing in the project reads the process kit's own Liberty
+under ``$PDK_ROOT/ihp-sg13g2/libs.ref``: the standard cells at revision
+0.1.4 (November 2025) in ``sg13g2_stdcell/lib`` and the SRAMs at revision
+1.0.4 in ``sg13g2_sram/lib``. None reads the flow platform's copies, whose
+standard cells are revision 0.1.3. The corners are
+``sg13g2_stdcell_slow_1p08V_125C``, ``_typ_1p20V_25C`` and
+``_fast_1p32V_m40C``; the SRAM views are ``_slow_1p08V_125C``,
+``_typ_1p20V_25C`` and ``_fast_1p32V_m55C``, the kit's only fast SRAM
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reader
+     - script
+     - standard cells
+     - SRAMs
+   * - synthesis
+     - ``tools/synth.tcl``, ``tools/tools.mk``
+     - slow
+     - slow
+   * - layout stages, placement to routing, and the A1 ECO
+     - ``flow/config.tcl``, ``flow/corners.tcl``
+     - slow and fast
+     - slow and fast
+   * - timing views of both revisions
+     - ``flow/views.tcl``
+     - the view's corner
+     - the view's corner
+   * - reset arrival (``make reset-arrival``)
+     - ``checks/reset_arrival.tcl``
+     - slow and fast
+     - slow and fast
+   * - scan shift check (``make scan-check``), cell functions only
+     - ``checks/scan_shift.py``
+     - typical
+     - none; the SRAMs are simulated from their models
+   * - A1 path report (``make a1-paths``)
+     - ``flow/eco_paths.tcl``
+     - slow
+     - slow
+   * - hand-off SDC, written and read back
+     - ``flow/write_sdc.tcl``
+     - slow
+     - slow
+   * - sign-off
+     - the limits' ``[[corner]]`` entries; both ``[[macro]]`` entries of ``signoff/exu_common.toml``
+     - slow, typical and fast
+     - slow, typical and fast
+
+Release 1.2 signs off both revisions with these files. Releases 1.0 and 1.1
+were signed off with sign-off's default standard-cell Liberty, the flow
+platform's revision 0.1.3, and the platform's copy of the 512x64 SRAM
+views; their figures stand as they were run. The hand-off's timing views
+are characterized from the kit's revision 0.1.4 in every release.
 
 Port timing
 -----------
