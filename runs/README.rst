@@ -183,6 +183,26 @@ the diagnosis and the fix that followed.
      - 
      - 
      - ``speed-grade.rst``
+   * - record runs of A0 and A1 with the kit's Liberty at every corner
+     - 8a1a2f2
+     - GDS with fill, SIGNOFF PASS twice
+     - +0.372, +0.373 (``func122``)
+     - 0
+     - +0.080, +0.082
+     - 1 at the routing stage
+     - 0
+     - 47.6%
+     - ``kit-liberty.rst``
+   * - power and IR drop at 115.2 MHz, scratch configuration
+     - 8a1a2f2
+     - power and ir checks only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28.69 and 28.70 mW, drop 0.127%
+     - ``kit-liberty.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

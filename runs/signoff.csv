@@ -5,11 +5,11 @@ exu,core_area_um2,2.3198e+06
 exu,die_area_um2,2.36178e+06
 exu,excepted_endpoints,1626
 exu,exceptions,14
-exu,hold_slack_ns,0.107782
+exu,hold_slack_ns,0.080094
 exu,max_delays_ns,8.68
 exu,period_ns,8.68
-exu,power_mw,28.4796
-exu,setup_slack_ns,0.616026
+exu,power_mw,30.6187
+exu,setup_slack_ns,0.372017
 exu,synth_cells,30820
 exu,timed_endpoints,32275
 exu,wire_length_um,2.79876e+06
@@ -19,11 +19,11 @@ exu-a1,core_area_um2,2.3198e+06
 exu-a1,die_area_um2,2.36178e+06
 exu-a1,excepted_endpoints,1634
 exu-a1,exceptions,14
-exu-a1,hold_slack_ns,0.112991
+exu-a1,hold_slack_ns,0.082458
 exu-a1,max_delays_ns,8.68
 exu-a1,period_ns,8.68
-exu-a1,power_mw,28.49
-exu-a1,setup_slack_ns,0.405978
+exu-a1,power_mw,30.6308
+exu-a1,setup_slack_ns,0.373416
 exu-a1,synth_cells,31021
 exu-a1,timed_endpoints,32299
-exu-a1,wire_length_um,2.8082e+06
+exu-a1,wire_length_um,2.80823e+06
