@@ -246,7 +246,7 @@ covers it. A row is closed only when that test or run exists and passes.
      - moderate
      - ``make a1-views handoff`` runs after the release run, in the same checkout
      - the hand-off summaries name the release run's report
-     - open until the release's hand-off is built
+     - closed
    * - R5-5
      - Rewriting past run records to the kit's Liberty would misstate what release 1.1 signed off
      - minor

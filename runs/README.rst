@@ -203,6 +203,16 @@ the diagnosis and the fix that followed.
      - 
      - 28.69 and 28.70 mW, drop 0.127%
      - ``kit-liberty.rst``
+   * - release 1.2, clean clone, both revisions with the kit's Liberty
+     - 1645bdf
+     - GDS with fill, SIGNOFF PASS twice (release)
+     - +0.372, +0.373 (``func122``)
+     - 0
+     - +0.080, +0.082
+     - 1 at the routing stage
+     - 0
+     - 47.6%
+     - ``kit-liberty.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

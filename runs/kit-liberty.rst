@@ -192,9 +192,32 @@ Against release 1.1 (28.48 mW at 115.2 MHz with 0.1.3, 30.40 mW at 122.88
 MHz from its scratch run), power rises by 0.7%, from 0.1.4's internal-power
 tables of the standard cells; the SRAM figures are unchanged.
 
+Release 1.2
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once from a clean clone of
+commit 1645bdf, with ``build/`` linked to an empty folder, and took 72
+minutes::
+
+   SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS exu-a1: 32 passed; not applicable: rebuilt, levels
+   signoff: 6 passed, 0 failed
+
+Both reports say release true with nothing unrun, the record check passed
+16 of 16 items in each, and every slack, power and drop figure equals the
+record runs' above. In the same checkout:
+
+- ``make compare-a0 COMPARE_BUILD=...`` against release 1.0's layouts,
+  rebuilt from d760b8a in a separate clone: the synthesized netlist, final
+  DEF, merged GDS, netlist, SPEF and LEF are the same byte for byte.
+- ``make a1-views handoff`` wrote ``build/handoff/A0`` and ``A1``. Each
+  ``signoff_summary.txt`` says "release run (--release)" with the report's
+  time and SHA-256. The plain SDC read back with the same worst slacks at
+  slow with the flow's SPEF: ``func122`` setup +0.4726 ns (A0) and
+  +0.4731 ns (A1), where release 1.1's A1 gave +0.0820 ns.
+
 Not run
 -------
 
 - No gate-level simulation with delays was run.
-- The release run of release 1.2 is recorded in the README and in
-  ``README.rst`` of this folder, not here.
+- DRC and LVS leave the two kit SRAMs' interiors unchecked (black boxes).

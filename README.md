@@ -21,47 +21,51 @@ sticky saturation flag for each slot (the Revision A1 section of
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "Release 1.1" is
+Figures come from the runs named in the last column. "Release 1.2" is
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-3ffcc68, which built both revisions from the RTL (see Release 1.1 below).
-Its figures equal those of the record runs (`signoff run --record` of both
-configurations on the working tree, A0 after commit b11201d and A1 after
-commit b285a5f), which are in `runs/signoff.csv`. "Release 1.0" is the same
-command on commit d760b8a (`runs/closure.rst`). Run records are in `runs/`.
+1645bdf, which built both revisions from the RTL and timed every corner
+with the process kit's own Liberty (see Release 1.2 below). Its figures
+equal those of the record runs (`make signoff SIGNOFF_FLAGS=--record` on the
+working tree at commit 8a1a2f2), which are in `runs/signoff.csv`. "Release
+1.1" is the same command on commit 3ffcc68 (`runs/speed-grade.rst`) and
+"release 1.0" on commit d760b8a (`runs/closure.rst`), both timed with the
+flow platform's older copy of the standard-cell Liberty. Run records are in
+`runs/`.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| core clock at 115.2 MHz (`func`), setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +1.158 ns | +0.948 ns | release 1.1 |
-| core clock at 122.88 MHz (`func122`), setup at slow | 8.138 ns | +0.616 ns | +0.406 ns | release 1.1 |
-| hold at slow and fast, 50 ps uncertainty, every mode | met | +0.108 ns fast, +0.352 ns slow | +0.113 ns fast, +0.352 ns slow | release 1.1 |
-| scan shift mode, both clocks 40 ns | met | setup +3.48 ns, hold +0.108 ns | setup +3.48 ns, hold +0.113 ns | release 1.1 |
-| throughput at 115.2 MHz | 4,800 MACs per 48 kHz sample | 4,800 | 4,800 | `test=workload`, release 1.1 |
-| throughput at 122.88 MHz | 2,560 cycles per sample | 5,120: the workload's 2.0 MACs per cycle (96 more MACs in 48 more cycles per pass) times 2,560 | 5,120 | `test=workload`, release 1.1 |
-| size | about 31,000 cells | 30,820 synthesized, 28,377 without buffers and ties | 31,021, 28,643 | release 1.1 |
-| outline, die-area goal | at most 2,367,000 um2, 1.3:1 | 1,753.44 x 1,346.94 um, 2,361,778 um2 (1.30:1) | same, frozen | release 1.1 |
-| utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows, 49.6% of the rows alone | same cells | `make layout-check` in release 1.1 |
-| global-route overflow at the routing stage | none | 1 track over the adjusted capacity, on an edge with free tracks (open) | only ECO nets rerouted | `make layout` at e266dc8, d760b8a, b11201d and in release 1.1 |
-| keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same | `make layout-check`, release 1.1 |
-| static IR drop | within 3% per rail | 0.13% (1.50 mV) from the generated feed points; 0.134% (1.60 mV) at 122.88 MHz | 0.13%; 0.134% at 122.88 MHz | release 1.1; power run at 122.88 MHz (`runs/speed-grade.rst`) |
-| spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 68 of 1,366 used, 65 within 60 um | `make layout-check` in release 1.1, `doc/spare_cells.rst` |
-| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.086 ns | met | release 1.1 |
-| DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean | release 1.1 |
-| layout below Metal1 | A1 equal to A0 | | identical; Metal2 to Metal5 and Via1 to Via4 differ | `make xor` in release 1.1 |
-| A0 layout of the faster grade | release 1.0's | synthesized netlist, final DEF, merged GDS, netlist, SPEF and LEF byte for byte | | `make compare-a0` on release 1.1's build, `runs/speed-grade.rst` |
-| equivalence of the final netlist with its RTL | proved | proved, no undecided point | proved | `make equiv-final` and `make a1-equiv` in release 1.1 |
-| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 99.3% | release 1.1 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release 1.1 |
-| power at the workload | | 28.5 mW at typical, 115.2 MHz; 30.4 mW at 122.88 MHz | 28.5 mW; 30.4 mW | release 1.1; power run at 122.88 MHz (`runs/speed-grade.rst`) |
+| core clock at 115.2 MHz (`func`), setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +0.914 ns | +0.915 ns | release 1.2 |
+| core clock at 122.88 MHz (`func122`), setup at slow | 8.138 ns | +0.372 ns | +0.373 ns | release 1.2 |
+| hold at slow and fast, 50 ps uncertainty, every mode | met | +0.080 ns fast, +0.304 ns slow | +0.082 ns fast, +0.304 ns slow | release 1.2 |
+| scan shift mode, both clocks 40 ns | met | setup +3.45 ns, hold +0.080 ns | setup +3.44 ns, hold +0.082 ns | release 1.2 |
+| Liberty of every timing reader | the kit's | standard cells 0.1.4, SRAMs 1.0.4, from `$PDK_ROOT` at every corner | same | release 1.2, `doc/integration.rst` (Liberty) |
+| throughput at 115.2 MHz | 4,800 MACs per 48 kHz sample | 4,800 | 4,800 | `test=workload`, release 1.2 |
+| throughput at 122.88 MHz | 2,560 cycles per sample | 5,120: the workload's 2.0 MACs per cycle (96 more MACs in 48 more cycles per pass) times 2,560 | 5,120 | `test=workload`, release 1.2 |
+| size | about 31,000 cells | 30,820 synthesized, 28,377 without buffers and ties | 31,021, 28,643 | release 1.2 |
+| outline, die-area goal | at most 2,367,000 um2, 1.3:1 | 1,753.44 x 1,346.94 um, 2,361,778 um2 (1.30:1) | same, frozen | release 1.2 |
+| utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows, 49.6% of the rows alone | same cells | `make layout-check` in release 1.2 |
+| global-route overflow at the routing stage | none | 1 track over the adjusted capacity, on an edge with free tracks (open) | only ECO nets rerouted | `make layout` at e266dc8, d760b8a, b11201d, in release 1.1 and in release 1.2 |
+| keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same | `make layout-check`, release 1.2 |
+| static IR drop | within 3% per rail | 0.135% (1.62 mV) at 122.88 MHz from the generated feed points; 0.127% (1.52 mV) at 115.2 MHz | 0.135%; 0.127% at 115.2 MHz | release 1.2; power run at 115.2 MHz (`runs/kit-liberty.rst`) |
+| spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 68 of 1,366 used, 65 within 60 um | `make layout-check` in release 1.2, `doc/spare_cells.rst` |
+| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.085 ns | met | release 1.2 |
+| DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean | release 1.2 |
+| layout below Metal1 | A1 equal to A0 | | identical; Metal2 to Metal5 and Via1 to Via4 differ | `make xor` in release 1.2 |
+| A0 layout | release 1.0's | synthesized netlist, final DEF, merged GDS, netlist, SPEF and LEF byte for byte | | `make compare-a0` on release 1.2's build |
+| equivalence of the final netlist with its RTL | proved | proved, no undecided point | proved | `make equiv-final` and `make a1-equiv` in release 1.2 |
+| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 99.3% | release 1.2 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release 1.2 |
+| power at the workload | | 30.6 mW at typical, 122.88 MHz; 28.7 mW at 115.2 MHz | 30.6 mW; 28.7 mW | release 1.2; power run at 115.2 MHz (`runs/kit-liberty.rst`) |
 
 ## Status
 
-Release 1.1 is the last release. Revision A0 and revision A1 each give
+Release 1.2 is the last release. Revision A0 and revision A1 each give
 SIGNOFF PASS with `--release` in `func`, `func122` and `shift` at every
-corner, and the project's own checks pass (scan shift through all eight
-chains, the four-state reset checks on the RTL and the placed netlist, the
-placed-design check and the reset arrival at slow and fast, which the
-release run timed in `func` and which now also times `func122`). A0's
-layout is release 1.0's byte for byte. The XOR of the two merged GDS shows no
+corner, timed with the process kit's own Liberty, and the project's own
+checks pass (scan shift through all eight chains, the four-state reset
+checks on the RTL and the placed netlist, the placed-design check and the
+reset arrival at slow and fast in `func` and `func122`). A0's layout is
+release 1.0's byte for byte. The XOR of the two merged GDS shows no
 difference outside the routing stack, and each final netlist is proved
 equal to its RTL.
 
@@ -78,18 +82,51 @@ Open, and listed in `signoff/pending` or `doc/design_review.rst`:
   flop is in reach and could register the strobe, but that delays the ring's
   status and acknowledge by one ring cycle and needs a testbench change,
   which waits for a later release.
-- Sign-off times the standard cells with the flow platform's copy of the
-  kit's Liberty (revision 0.1.3); the kit in `$PDK_ROOT` holds revision
-  0.1.4, which synthesis, the layout flow and the hand-off views read. Run
-  with 0.1.4 in place of the platform's copy, sign-off's timing still passes
-  every mode of both revisions, but A1's round path keeps only +0.003 ns at
-  122.88 MHz (A0 +0.372 ns, hold +0.080 ns). Both release figures stand as
-  sign-off's; the thinner margin and what would widen it are in
-  `runs/speed-grade.rst`.
+
+Not run: gate-level simulation with delays. DRC and LVS treat the two
+kit SRAMs as black boxes and do not check inside them (sign-off's note).
 
 RTL freeze is declared at commit de3ee90. The one change since, the
 read-data selection of commit 909cf2f, has its reason in
 `runs/groute-congestion.rst` and review case R3-1.
+
+## Release 1.2
+
+Release 1.2 is commit 1645bdf, with the records and documents that follow
+it. It times every corner of both revisions with the process kit's own
+Liberty (standard cells 0.1.4, SRAMs 1.0.4), judges power and IR drop at
+122.88 MHz, and takes A1's round carry off the increment's ripple. `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it, with `build/`
+linked to an empty folder, rebuilt both revisions from the RTL in 72
+minutes and ended:
+
+    SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS exu-a1: 32 passed; not applicable: rebuilt, levels
+    signoff: 6 passed, 0 failed
+
+Both reports say release true and leave no check unrun, and the record
+check matched `runs/signoff.csv` (16 of 16 items in each). Worst setup at
+slow and hold at fast, in ns:
+
+| mode | A0 setup | A0 hold | A1 setup | A1 hold |
+|---|---|---|---|---|
+| `func`, 8.68 ns | +0.914 | +0.080 | +0.915 | +0.082 |
+| `func122`, 8.138 ns | +0.372 | +0.080 | +0.373 | +0.082 |
+| `shift`, 40 ns | +3.445 | +0.080 | +3.444 | +0.082 |
+
+A0's worst setup path in both functional modes is that of the earlier
+releases, from `u_decode.slot_data[65]` through the bypass crossbar; A1's
+is now the same path, since its round tree no longer feeds the ripple (it
+kept +0.003 ns at `func122` with this Liberty before). Power at the
+workload is 30.62 mW (A0) and 30.63 mW (A1) at 122.88 MHz, static drop
+0.135%. In the same checkout, `make compare-a0` against a build of
+release 1.0's commit d760b8a found A0's synthesized netlist, final DEF,
+merged GDS, netlist, SPEF and LEF equal byte for byte, and `make a1-views
+handoff` wrote both hand-off folders, whose summaries name the release
+run's reports. Closed in this release: sign-off with the kit's Liberty,
+A1's round carry off the ripple, power judged at the faster grade, and
+review cases R5-1 to R5-5. Open: the items listed under Status.
+`runs/kit-liberty.rst` has the runs and paths.
 
 ## Release 1.1
 
@@ -120,6 +157,10 @@ Closed in this release: the 122.88 MHz grade of both revisions, the A1
 round tree rebuilt by depth, power and IR drop at 122.88 MHz (by a separate
 power run), and review cases DR-4 and R4-1 to R4-3. Open: the items listed
 under Status. `runs/speed-grade.rst` has the runs and paths.
+
+Release 1.1 was timed with sign-off's default standard-cell Liberty, the
+flow platform's revision 0.1.3; later releases time every corner with the
+kit's revision 0.1.4 (Release 1.2).
 
 ## Release 1.0
 
@@ -165,7 +206,7 @@ results to survive a fresh checkout.
 | `make synth` | the synthesized netlist in `build/synth` |
 | `make layout` | revision A0, floorplan to GDS, SPEF, LEF and Liberty views in `build/flow` |
 | `make a1-layout` | revision A1 by the ECO scripts on A0's routed database, in `build/a1/flow` |
-| `make a1-paths` | the worst round, flag and status paths of revision A1 at the slow corner in `func122` (`PATHS_MODE` names another mode), with their spare stages |
+| `make a1-paths` | revision A1 at the slow corner in `func122` (`PATHS_MODE` names another mode): each MAC slot's worst path to the rounded result, the round tree's path to bit 0, and the flag and status paths, with their spare stages |
 | `make compare-a0 COMPARE_BUILD=DIR` | revision A0's netlists, DEF, GDS, SPEF and LEF against another build, byte for byte |
 | `make signoff` | both revisions from the RTL to GDS, sign-off of each in `func`, `func122` and `shift`, the equivalence of each final netlist, the XOR and the project's own checks |
 | `make handoff` | the hand-off views of both revisions in `build/handoff` (see `doc/integration.rst`) |
