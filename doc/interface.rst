@@ -713,9 +713,11 @@ clocks at speed a word takes effect within 4 ring cycles of its update.
 
 Status is sent back the same way, continuously. A capture returns status no
 older than 8 ring cycles with ``core_clk`` at speed. The ring side keeps the
-last status word through a core reset. After a ring reset it reads 0 until
-the next word arrives, about 4 ring cycles later. An update written while
-the core is in reset is not sent.
+last status word through a core reset, except in the case that Resets
+describes for revisions A0 and A1. After a ring reset it reads 0 until the
+next word arrives, about 4 ring cycles later. An update written while the
+core is in reset is not sent. Revision A2 takes each status word one ring
+cycle later (see Revision A2).
 
 Resets
 ------
@@ -757,11 +759,28 @@ after the release before the next ring command.
 Either reset clears both ends of both handshakes, each end released in its
 own clock. In the core, the strobe that takes a new control word is a
 register that the same reset clears, so that reset skew between the two
-ends of a handshake cannot load a control word. On the ring side a new
-status word is taken straight from the synchronized toggle, so a ring edge
-during the skew of a reset's assertion can load the status word that the
-core holds at that moment. It is then replaced by the next word, at most 8
-ring cycles later.
+ends of a handshake cannot load a control word.
+
+In revisions A0 and A1 the ring side loads a new status word whenever the
+synchronized toggle differs from the acknowledge, two registers that the
+link reset clears. Their clears arrive up to 0.23 ns apart at the slow
+corner (``make reset-arrival`` on the release 1.0 layout). When both hold 1
+as the link reset asserts, a ``ring_clk`` edge inside that skew loads
+``status_hold_q`` as it stands at that edge. The core's end of the handshake
+is cleared at once, and from then on the core reloads ``status_hold_q`` at
+every ``core_clk`` edge of the reset, while the core itself runs up to the
+fourth edge after ``core_rst_n`` falls. The loaded word is therefore either
+the word that the core loaded last before ``core_rst_n`` fell, which may
+still have been in transit, or the status of the running core at the first
+``core_clk`` edge after the fall, and where that edge and the ring edge
+coincide, a mix of bits of the two, which may also have gone metastable.
+No word is sent while the core is held in reset, so the ring keeps this
+word for the whole reset, and the first word after the release replaces it
+at the sixth ``ring_clk`` edge after ``core_rst_n`` rises, with ``core_clk``
+at speed. A capture during or just after a core reset can thus return a word
+mixed from two core cycles. A ring reset clears the status word as well, so
+there the case does not arise. Revision A2 loads from a registered strobe
+and keeps the last word that the handshake loaded (see Revision A2).
 
 In ``scan_mode`` both resets are taken straight from their ports.
 
@@ -930,3 +949,111 @@ written, as they do for ``CLEAR``. A clear followed by an update with the
 bit at 0, both written before the first word was acknowledged, is lost. Keep
 the bit at 1 in the updates that follow until you have read the flag as
 cleared, or write the bit at 0 only after that.
+
+Revision A2
+-----------
+
+Revision A2 is a metal-only respin of revision A1. It changes only the ring
+side of the status handshake, so that no reset can load a status word, and
+keeps everything that the Revision A1 section states except the figures that
+this section restates. The ports, the ring's commands and bytes, and the
+control handshake are those of revisions A0 and A1, and A2 is
+pin-compatible with both.
+
+Status handshake
+~~~~~~~~~~~~~~~~
+
+The core side is that of revisions A0 and A1: when the acknowledge that it
+synchronizes equals its toggle, it loads ``status_hold_q`` with the current
+status and flips the toggle. The ring side has three registers in
+``ring_clk``, all cleared by the ring's link reset (``ring_link_reset_n``):
+
+- ``status_taken_q`` takes the synchronized toggle,
+- ``status_strobe_q`` is set when the synchronized toggle differs from
+  ``status_taken_q``, and is the load enable of ``ring_status_q``: while it
+  is 0, ``ring_status_q`` holds,
+- ``status_seen_q`` takes ``status_taken_q`` and is the acknowledge that the
+  core synchronizes, as in revisions A0 and A1.
+
+A toggle is synchronized at the second ``ring_clk`` edge after it. At the
+third, ``status_taken_q`` follows it and ``status_strobe_q`` is set. At the
+fourth, ``ring_status_q`` loads the word and ``status_seen_q`` flips, so the
+word and its acknowledge leave at the same edge, and ``status_strobe_q``
+falls again. Each word is loaded exactly once, and the core cannot replace
+``status_hold_q`` before the edge that loads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, with both clocks at speed
+     - revisions A0 and A1
+     - revision A2
+   * - from a status toggle to ``ring_status_q`` and to the acknowledge
+     - third ``ring_clk`` edge
+     - fourth ``ring_clk`` edge
+   * - the oldest status that a capture returns
+     - 8 ring cycles
+     - 10 ring cycles
+   * - first status word after a reset, counted from the edge at which the ring reset or core reset port rises
+     - sixth ``ring_clk`` edge
+     - seventh ``ring_clk`` edge
+   * - a ring reset alone: status reads 0 until the next word arrives, after the release
+     - about 4 ring cycles
+     - about 5 ring cycles
+   * - a capture reads a saturation flag cleared, after the ``ring_update`` that clears it
+     - 12 or more ring cycles
+     - 14 or more ring cycles
+   * - a saturation is visible to a capture
+     - 8 or more ring cycles after it
+     - 10 or more ring cycles after it
+
+The age follows as for revisions A0 and A1: a word leaves the core at most
+one leg of the handshake before it is loaded, and stays until the next word,
+one round trip later, so each of the two legs that bound it takes one ring
+cycle more. The flag figures add the 4 ring cycles of a control word to the
+status age. The release figures count the 3 edges of the ring's reset
+release and then the handshake's latency.
+
+Resets in revision A2
+~~~~~~~~~~~~~~~~~~~~~
+
+The load enable of ``ring_status_q`` is the output of ``status_strobe_q``,
+which the link reset clears to 0, the value that holds ``ring_status_q``.
+However the clears of the ring side's flops are skewed, a ``ring_clk`` edge
+inside the skew can at most set ``status_strobe_q`` until its own clear
+arrives, and that clear holds it at 0 for the rest of the reset. No
+assertion of the link reset therefore loads a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect on the status handshake
+   * - ``core_rst_n`` alone
+     - both ends and the strobe are cleared. ``ring_status_q`` keeps the last word that the handshake loaded, for the whole reset. A word whose strobe was not yet set, or was set but not yet loaded, when the reset asserted is not loaded. The first word after the release is loaded at the seventh ``ring_clk`` edge after ``core_rst_n`` rises, and shows the core as it stands after its reset
+   * - ``ring_rst_n`` alone
+     - the chain, the control bytes and ``ring_status_q`` are cleared, and both ends of the handshake and the strobe with them. The core keeps running. Status reads 0 until the first word after the release, loaded at the seventh ``ring_clk`` edge after ``ring_rst_n`` rises
+   * - both
+     - both of the above. Status reads 0 until the first word after the later release, loaded at the seventh ``ring_clk`` edge after the later of the two ports rises
+
+The ring master's rules after a release are unchanged: a ring command may
+follow 4 ``ring_clk`` cycles after the ring reset's release, and a capture
+then reads 0 until the first word arrives.
+
+Design choice
+~~~~~~~~~~~~~
+
+The strobe is registered between the compare and the load, and a second new
+flop, ``status_taken_q``, stands ahead of ``status_seen_q``, so that the
+acknowledge still leaves at the edge that loads the word, one edge after
+the strobe is set. Registering the strobe alone would let ``status_seen_q``
+acknowledge a word one edge before it is loaded, and the core could then
+replace ``status_hold_q`` first. Keeping ``status_seen_q`` as the
+acknowledge keeps the crossing into the core on the same register in all
+three revisions. The change costs one ring cycle in each status word, which
+the figures above give. In the layout the two flops are spare ``ring_clk``
+flops of the ring's spare clusters; the spare flop clears to 0 and the
+existing compare gives 1 for hold, so the strobe passes through a spare
+inverter on each side of its flop, and the new flops' clears come from the
+link reset through a pair of spare inverters, which keeps that net within the
+fanout limit of 8.
