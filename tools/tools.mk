@@ -64,6 +64,24 @@ reset-check: checks/reset_x_tb.sv $(RTL_FILES) $(CLOCK_GATE_MODEL) $(DESIGN)
 reset-check-netlist: checks/reset_x_tb.sv $(CHECK_NETLIST)
 	$(call reset_sim,reset-check-netlist,-nospecify $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_NETLIST))
 
+# Zero-delay simulation of the status load across the link reset's skew:
+# $(1) names the run, $(2) gives the design's files, $(3) its include folders,
+# $(4) the macros to define and $(5) the testbench's plusargs
+SKEW_CHECK_DIR = $(CHECKS_DIR)/skew_window
+
+define skew_sim
+	@echo "$(1): status skew window of $(TOP) in zero-delay simulation"
+	@mkdir -p $(SKEW_CHECK_DIR)
+	@if $(SIM) sim -nospecify --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	    --top exu_skew_window_tb $(addprefix +incdir+,$(3)) $(addprefix -D,$(4)) $(2) checks/skew_window_tb.sv $(5) \
+	    2>&1 | tee $(SKEW_CHECK_DIR)/$(1).log \
+	    && grep -q '^SKEW-WINDOW PASS' $(SKEW_CHECK_DIR)/$(1).log; then \
+	  echo "$(1): PASS"; \
+	else \
+	  echo "$(1): FAIL, see $(SKEW_CHECK_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
 # Require the installed design tools
 REQUIRED_TOOLS := signoff $(GATESYN) $(PNR) $(EQCHECK) $(SIM) verilator openroad klayout
 
