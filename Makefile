@@ -221,7 +221,8 @@ scan-check: $(CHECK_NETLIST) checks/scan_shift.py checks/scan_shift_tb.sv $(CLOC
 	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan \
 	  --jobs $(CHECK_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan/check.log
 
-OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival
+OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival \
+  skew-window a2-scan-check a2-reset-check-netlist a2-reset-arrival
 
 own-checks:
 	@passed=0; failed=0; \
@@ -235,14 +236,15 @@ own-checks:
 
 .PHONY: scan-check reset-check reset-check-netlist own-checks
 
-# Whole sign-off from the RTL to GDS, of both revisions
+# Whole sign-off from the RTL to GDS, of all three revisions
 # Every step runs even after one fails, and the target fails at the end. Each
 # revision's netlist is also proved equal to its RTL with the equivalence
 # check, whose proof, unlike sign-off's rtl check, rests on no random cycles.
 SIGNOFF_DIR := $(BUILD)/signoff/exu
 A1_SIGNOFF_DIR := $(BUILD)/signoff/exu-a1
+A2_SIGNOFF_DIR := $(BUILD)/signoff/exu-a2
 SIGNOFF_THREADS := 8
-SIGNOFF_STEPS := signoff-a0 equiv-final signoff-a1 a1-equiv xor own-checks
+SIGNOFF_STEPS := signoff-a0 equiv-final signoff-a1 a1-equiv xor signoff-a2 a2-equiv a2-xor own-checks
 
 signoff-a0: power-sources-check
 	signoff run signoff/exu.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
@@ -254,7 +256,11 @@ signoff-a1:
 	$(MAKE) --no-print-directory power-sources-check POWER_DEF=$(A1_FLOW_DIR)/final.def
 	signoff run signoff/exu_a1.toml -j $(SIGNOFF_THREADS) --out $(A1_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
-signoff: layout a1-layout a1-synth
+signoff-a2:
+	$(MAKE) --no-print-directory power-sources-check POWER_DEF=$(A2_FLOW_DIR)/final.def
+	signoff run signoff/exu_a2.toml -j $(SIGNOFF_THREADS) --out $(A2_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+
+signoff: layout a1-layout a1-synth a2-layout a2-synth
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
@@ -264,7 +270,7 @@ signoff: layout a1-layout a1-synth
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff signoff-a0 signoff-a1 equiv-final
+.PHONY: signoff signoff-a0 signoff-a1 signoff-a2 equiv-final
 
 # Revision A0's results against another build of them, byte for byte
 COMPARE_FILES := synth/exu_synth.v flow/final.def flow/final.gds flow/final.v flow/final.spef flow/exu.lef
@@ -290,3 +296,4 @@ include eco/layout.mk
 include checks/xor.mk
 include handoff.mk
 include tools/tools.mk
+include checks/skew_window.mk

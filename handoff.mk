@@ -15,6 +15,11 @@ A1_FLOW_DIR := $(BUILD)/a1/flow
 A1_SIGNOFF_DIR := $(BUILD)/signoff/exu-a1
 A1_XOR_REPORT := $(BUILD)/a1/xor/xor.rpt
 
+# Revision A2, the second metal-only respin
+A2_FLOW_DIR := $(BUILD)/a2/flow
+A2_SIGNOFF_DIR := $(BUILD)/signoff/exu-a2
+A2_XOR_REPORT := $(BUILD)/a2/xor/xor.rpt
+
 # Inputs of each revision
 HANDOFF_FLOW_A0 := $(FLOW_DIR)
 HANDOFF_SIGNOFF_A0 := $(SIGNOFF_DIR)
@@ -22,6 +27,9 @@ HANDOFF_EXTRA_A0 :=
 HANDOFF_FLOW_A1 := $(A1_FLOW_DIR)
 HANDOFF_SIGNOFF_A1 := $(A1_SIGNOFF_DIR)
 HANDOFF_EXTRA_A1 := $(A1_XOR_REPORT)
+HANDOFF_FLOW_A2 := $(A2_FLOW_DIR)
+HANDOFF_SIGNOFF_A2 := $(A2_SIGNOFF_DIR)
+HANDOFF_EXTRA_A2 := $(A2_XOR_REPORT)
 
 # Block views of a layout folder, one session a corner, as for revision A0
 # $(1) is the layout folder.
@@ -40,17 +48,20 @@ $(1)/$(TOP)_%.lib: $(1)/6_final.odb flow/config.tcl flow/views.tcl $(SDC_FILES)
 endef
 
 $(eval $(call view_rules,$(A1_FLOW_DIR)))
+$(eval $(call view_rules,$(A2_FLOW_DIR)))
 
 a1-views: $(A1_FLOW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(A1_FLOW_DIR)/$(TOP)_$(corner).lib)
+a2-views: $(A2_FLOW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(A2_FLOW_DIR)/$(TOP)_$(corner).lib)
 
 # Hand-off folders
 # Each folder is filled in a staging folder and moved into place only when
 # every input is present and every step has passed. The layouts, views and
 # sign-off reports are taken as built, never rebuilt from here: make layout,
-# make a1-layout, make a1-views and each revision's sign-off come first.
-handoff: handoff-A0 handoff-A1
+# make a1-layout, make a1-views, their A2 counterparts and each revision's
+# sign-off come first.
+handoff: handoff-A0 handoff-A1 handoff-A2
 
-handoff-A0 handoff-A1: handoff-%: flow/handoff.py flow/write_sdc.tcl
+handoff-A0 handoff-A1 handoff-A2: handoff-%: flow/handoff.py flow/write_sdc.tcl
 	@echo "handoff: revision $* from $(HANDOFF_FLOW_$*)"
 	python3 flow/handoff.py --revision $* --flow-dir $(HANDOFF_FLOW_$*) --signoff-dir $(HANDOFF_SIGNOFF_$*) \
 	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_EXTRA_$*)) $(HANDOFF_OPTIONS)
@@ -99,13 +110,14 @@ RESET_ARRIVAL_DIR := $(CHECKS_DIR)/reset_arrival
 RESET_ARRIVAL_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 RESET_ARRIVAL_MODES := func func122
 RESET_ARRIVAL_FLOW ?= $(FLOW_DIR)
+RESET_EXTRA_SINKS ?=
 
 reset-arrival: checks/reset_arrival.tcl
 	mkdir -p $(RESET_ARRIVAL_DIR)
 	@failed=0; \
 	for mode in $(RESET_ARRIVAL_MODES); do \
 	for corner in $(RESET_ARRIVAL_CORNERS); do \
-	  if ! FLOW_DIR=$(RESET_ARRIVAL_FLOW) RESET_CORNER=$$corner RESET_MODE=$$mode \
+	  if ! FLOW_DIR=$(RESET_ARRIVAL_FLOW) RESET_CORNER=$$corner RESET_MODE=$$mode RESET_EXTRA_SINKS=$(RESET_EXTRA_SINKS) \
 	      RESET_REPORT=$(RESET_ARRIVAL_DIR)/$${mode}_$$corner.rpt \
 	      RESET_THREADS=$(HANDOFF_THREADS) $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit \
 	      checks/reset_arrival.tcl > $(RESET_ARRIVAL_DIR)/$${mode}_$$corner.log 2>&1; then \
@@ -117,4 +129,4 @@ reset-arrival: checks/reset_arrival.tcl
 	if [ $$failed -ne 0 ]; then echo "reset-arrival: FAIL, see $(RESET_ARRIVAL_DIR)"; exit 1; fi; \
 	echo "reset-arrival: PASS in $(RESET_ARRIVAL_MODES) at $(RESET_ARRIVAL_CORNERS)"
 
-.PHONY: a1-views handoff handoff-A0 handoff-A1 power-sources power-sources-check reset-arrival
+.PHONY: a1-views a2-views handoff handoff-A0 handoff-A1 handoff-A2 power-sources power-sources-check reset-arrival

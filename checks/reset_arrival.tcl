@@ -59,6 +59,32 @@ set groups {
   }
 }
 
+# Add the registers that a metal-only change put on a reset net. Each line
+# of the file names the net's row and a cell.
+if {[info exists ::env(RESET_EXTRA_SINKS)] && $::env(RESET_EXTRA_SINKS) ne ""} {
+  set channel [open $::env(RESET_EXTRA_SINKS)]
+  set extra_lines [split [read $channel] \n]
+  close $channel
+  set extra 0
+  foreach line $extra_lines {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    if {[llength $line] != 2} {
+      error "unparsed line in $::env(RESET_EXTRA_SINKS): $line"
+    }
+    lassign $line extra_net extra_cell
+    set index [lsearch -exact $groups $extra_net]
+    if {$index < 0 || $index % 6 != 1} {
+      error "$::env(RESET_EXTRA_SINKS) names no reset net $extra_net"
+    }
+    lset groups [expr {$index + 4}] [concat [lindex $groups [expr {$index + 4}]] [list $extra_cell]]
+    incr extra
+  }
+  if {$extra == 0} {
+    error "$::env(RESET_EXTRA_SINKS) names no register"
+  }
+  puts "reset-arrival: $extra registers added from $::env(RESET_EXTRA_SINKS)"
+}
+
 # Name a register as the RTL does, without the synthesis suffix
 proc register_name {pin} {
   set cell [get_full_name [get_cells -of_objects $pin]]

@@ -1,8 +1,12 @@
-# Revision A1 metal-only change
+# Metal-only change on spare cells
 
 source flow/setup.tcl
 source flow/corners.tcl
 set eco_start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "build/flow/6_final.odb"}]
+if {![info exists ::env(ECO_CHANGES)] || [llength $::env(ECO_CHANGES)] == 0} {
+  error "eco: ECO_CHANGES names no change script"
+}
+set eco_changes $::env(ECO_CHANGES)
 set eco_reach [expr {[info exists ::env(ECO_REACH)] ? double($::env(ECO_REACH)) : 120.0}]
 set eco_near 60.0
 set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 4}]
@@ -15,7 +19,7 @@ set ::clock_tree_built 1
 load_timing
 define_corner_scenes
 set_propagated_clock [all_clocks]
-puts "eco: read $eco_start, spares taken within $eco_reach um"
+puts "eco: read $eco_start, spares taken within $eco_reach um, changes from $eco_changes"
 
 # Note every cell and its place, to prove at the end that none changed
 proc placement_snapshot {} {
@@ -275,9 +279,9 @@ proc take_spare {masters points purpose {clock ""}} {
     error [format "eco: the nearest free %s for %s is %s, %.1f um from its pins around (%.1f, %.1f), beyond the reach of %.0f um" \
       $wanted $purpose $best $gap {*}$centre $eco_reach]
   }
-  lassign [dict get $eco_spares $best] inst master place cluster
+  lassign [dict get $eco_spares $best] inst master place cluster spare_clock
   dict unset eco_spares $best
-  lappend eco_taken [list $best $master {*}$place $gap $cluster $purpose $::eco_group]
+  lappend eco_taken [list $best $master {*}$place $gap $cluster $purpose $::eco_group $spare_clock]
   $inst setDoNotTouch 0
   return $inst
 }
@@ -320,8 +324,9 @@ proc eco_new_net {name} {
 
 # Make the changes
 global_route -start_incremental
-source flow/eco_round.tcl
-source flow/eco_flags.tcl
+foreach script $eco_changes {
+  source $script
+}
 
 # Check that no taken spare keeps an input on a tie, and keep them as wired
 foreach entry $eco_taken {
@@ -425,6 +430,43 @@ foreach entry $eco_taken {
 }
 close $channel
 puts [exec cat $spare_report]
+
+# Tell where each taken flop's output goes on its scan chain. A flop that
+# ends a chain also drives that chain's scan output in functional operation.
+proc scan_successor {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list flop [$inst getName]]
+      }
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set output [[$inst getFirstOutput] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return [list none ""]
+}
+foreach entry $eco_taken {
+  lassign $entry name master
+  if {$master ne $spare_flop} {
+    continue
+  }
+  lassign [scan_successor [[[$block findInst $name] findITerm Q] getNet]] kind target
+  switch -- $kind {
+    port {puts "eco: $name ends its scan chain, so its output also reaches port $target in functional operation"}
+    flop {puts "eco: $name does not end its scan chain, its output shifts into $target"}
+    default {error "eco: $name output reaches neither a scan input nor a port"}
+  }
+}
 set near 0
 foreach entry $eco_taken {
   if {[lindex $entry 4] <= $eco_near} {
@@ -440,12 +482,12 @@ puts $channel [format "%-8s %-8s %-6s %-6s%s" group cluster reach "" [join [lmap
 foreach group [lsort -unique [lmap entry $eco_taken {lindex $entry 7}]] {
   set demand [dict create]
   foreach entry $eco_taken {
-    lassign $entry name master x y gap cluster purpose entry_group
+    lassign $entry name master x y gap cluster purpose entry_group clock
     if {$entry_group ne $group} {
       continue
     }
     regsub {^spare_([a-z0-9]+)_.*$} $cluster {\1} family
-    set kind [expr {$master eq $spare_flop ? "flop_core" : [dict get $eco_kinds $master]}]
+    set kind [expr {$master eq $spare_flop ? "flop_[string map {_clk {}} $clock]" : [dict get $eco_kinds $master]}]
     dict incr demand "$family $kind"
   }
   set families [lsort -unique [lmap key [dict keys $demand] {lindex $key 0}]]
