@@ -1,4 +1,4 @@
-# Layout XOR and spare map of revision A1
+# Layout XOR of revision A1, and the spare map of A1 and A2
 
 A1_LAYOUT_DIR ?= $(or $(A1_FLOW_DIR),$(BUILD)/a1/flow)
 XOR_DIR ?= $(BUILD)/a1/xor
@@ -28,11 +28,14 @@ xor-fault:
 	fi
 
 # Spare-cell table, page and picture, committed with this rule as their generator
+A2_LAYOUT_DIR ?= $(or $(A2_FLOW_DIR),$(BUILD)/a2/flow)
 SPARE_MAP_DIR ?= doc
+SPARE_MAP_GDS ?= $(A2_LAYOUT_DIR)/final.gds
 spare-map:
-	$(KLAYOUT_PYTHON) flow/spare_map.py --before-def $(FLOW_DIR)/final.def \
-	  --after-def $(A1_LAYOUT_DIR)/final.def --after-gds $(XOR_AFTER) \
-	  --eco-report $(A1_LAYOUT_DIR)/eco_spares.rpt --csv $(SPARE_MAP_DIR)/spare_cells.csv \
+	$(KLAYOUT_PYTHON) flow/spare_map.py --a0-def $(FLOW_DIR)/final.def \
+	  --a1-def $(A1_LAYOUT_DIR)/final.def --a1-report $(A1_LAYOUT_DIR)/eco_spares.rpt \
+	  --a2-def $(A2_LAYOUT_DIR)/final.def --a2-report $(A2_LAYOUT_DIR)/eco_spares.rpt \
+	  --gds $(SPARE_MAP_GDS) --csv $(SPARE_MAP_DIR)/spare_cells.csv \
 	  --rst $(SPARE_MAP_DIR)/spare_cells.rst --png $(SPARE_MAP_DIR)/spare_cells.png
 
 .PHONY: xor xor-fault spare-map

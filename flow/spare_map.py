@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell map of revision A1"""
+"""Spare-cell map of revisions A1 and A2"""
 
 import argparse
 import csv
@@ -19,9 +19,16 @@ CELL_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-
 SRAM_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
 MACROS = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist")
 SPARE_NAME = re.compile(r"^(spare_([a-z]+\d*)_(?:\d+_\d+|\d+))_(.+)$")
-ROUND_NETS = re.compile(r"round_")
-FLAG_NETS = re.compile(r"sat_event|sat_flag|sat_clear|ctrl_spare|control_spare|control_hold_spare|status_spare|status_hold_spare")
-CHANGES = ("round", "flags")
+
+# Changes of each revision, told by the nets that their spares join
+CHANGES = {
+    "A1": {"round": re.compile(r"round_"),
+           "flags": re.compile(r"sat_event|sat_flag|sat_clear|ctrl_spare|control_spare|control_hold_spare"
+                               r"|status_spare|status_hold_spare")},
+    "A2": {"strobe": re.compile(r"strobe|status_taken|status_link_reset")},
+}
+CHANGE_TITLES = {"round": "round half to even", "flags": "the sticky saturation flags",
+                 "strobe": "the registered status strobe of the ring"}
 
 # Cells on wider nets, such as a reset, say nothing of the change
 NAMING_FANOUT = 8
@@ -234,7 +241,7 @@ class Tracer:
 
 
 def taken_pins(name, pins, before, after):
-    """Pins of a spare whose connection differs from revision A0"""
+    """Pins of a spare whose connection differs from the revision before"""
     taken = []
     for pin, direction in pins.items():
         before_net = before.pin_net.get((name, pin))
@@ -249,8 +256,61 @@ def taken_pins(name, pins, before, after):
     return taken
 
 
-def attribute(used, after, listed):
-    """Change that took each used spare, from the ECO's list or the nets it joins"""
+def taken_spares(spares, cells, before, after):
+    taken = {}
+    for name, master in spares.items():
+        if master not in cells:
+            fail(f"no LEF view of {master} ({name})")
+        pins = taken_pins(name, cells[master], before, after)
+        if pins:
+            taken[name] = pins
+    return taken
+
+
+def classify(revision, words):
+    return [change for change, pattern in CHANGES[revision].items()
+            if any(pattern.search(word) for word in words)]
+
+
+def read_eco_report(path, revision, spares):
+    """Spares that an ECO reports as taken, with the change named by their function"""
+    if not path.is_file():
+        fail(f"no ECO report of {revision} at {path}")
+    say(f"reading {path}")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split()[:1] != ["spare"]:
+        fail(f"{path} does not begin with the header of a spare report")
+    listed = {}
+    functions = {}
+    for number, line in enumerate(lines[1:], 2):
+        words = line.replace("\\", "").split()
+        if not words:
+            continue
+        if words[0] not in spares or len(words) < 6:
+            fail(f"unparsed line {number} of {path}: {line.strip()}")
+        if words[1] != spares[words[0]]:
+            fail(f"line {number} of {path} gives {words[0]} as {words[1]}, the DEF of A0 as {spares[words[0]]}")
+        if words[0] in listed:
+            fail(f"{words[0]} is listed twice in {path}")
+        function = " ".join(words[5:])
+        found = classify(revision, [function])
+        if len(found) != 1:
+            fail(f"line {number} of {path} names {' and '.join(found) or 'no change'} of {revision}: {function}")
+        listed[words[0]] = found[0]
+        functions[words[0]] = function
+    return listed, functions
+
+
+def attribute(revision, used, after, listed):
+    """Change that took each used spare, from the ECO's report, set against the nets it joins"""
+    for name in listed:
+        if name not in used:
+            fail(f"{name} is in the ECO report of {revision}, but {revision} does not take it")
+    missing = sorted(set(used) - set(listed))
+    if missing:
+        fail(f"{len(missing)} spares taken in {revision} are missing from its ECO report, {missing[0]} first")
+
+    # Gather the nets and cells that each group of joined spares reaches
     groups = {name: {name} for name in used}
     words = {}
     for name, pins in used.items():
@@ -268,43 +328,14 @@ def attribute(used, after, listed):
                 elif (instance not in used and instance != "PIN" and not SPARE_NAME.match(instance)
                       and other_pin not in ("CLK", "SCD", "SCE") and len(after.nets[net]) <= NAMING_FANOUT):
                     words[name].add(instance)
-    changes = {}
+
+    # Report a spare whose nets point to another change
     for name in used:
         names = set().union(*(words[member] for member in groups[name]))
-        found = classify(names)
-        if listed.get(name):
-            if found and listed[name] not in found:
-                say(f"note: the ECO took {name} for {listed[name]}, but it joins nets of {' and '.join(found)}")
-            changes[name] = listed[name]
-        elif len(found) == 1:
-            changes[name] = found[0]
-        else:
-            fail(f"{name} joins nets of {' and '.join(found) or 'neither change'}: {', '.join(sorted(names)[:6])}")
-    return changes
-
-
-def classify(words):
-    found = [change for change, pattern in zip(CHANGES, (ROUND_NETS, FLAG_NETS))
-             if any(pattern.search(word) for word in words)]
-    return found
-
-
-def read_eco_report(path, spares):
-    """Spares that the ECO reports as taken, with the change named by their function"""
-    listed = {}
-    if path is None or not path.is_file():
-        say(f"no ECO report {path or ''}, each change is told from the nets alone")
-        return listed
-    say(f"reading {path}")
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        words = line.replace("\\", "").split()
-        if not words or (number == 1 and words[0] == "spare"):
-            continue
-        if words[0] not in spares or len(words) < 6:
-            fail(f"unparsed line {number} of {path}: {line.strip()}")
-        found = classify([" ".join(words[5:])])
-        listed[words[0]] = found[0] if len(found) == 1 else None
-    return listed
+        found = classify(revision, names)
+        if found and listed[name] not in found:
+            say(f"note: {revision} took {name} for {listed[name]}, but it joins nets of {' and '.join(found)}")
+    return dict(listed)
 
 
 def add_text_chunk(path, keyword, text):
@@ -319,9 +350,10 @@ def add_text_chunk(path, keyword, text):
 
 
 def draw(rows, cells_size, gds, png, width, generated):
-    """Used spares as coloured squares over the layout"""
+    """Used spares as coloured squares over the layout, with a legend below it"""
     if not gds.is_file():
         fail(f"no GDS {gds}")
+    say(f"reading {gds}")
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
@@ -330,11 +362,18 @@ def draw(rows, cells_size, gds, png, width, generated):
     index = view.load_layout(str(gds), False)
     layout = view.cellview(index).layout()
     top = layout.top_cell()
+    die = top.dbbox()
 
-    # Mark every spare, the used ones larger and by change
-    marks = {"unused": (1000, "#d8d8d8", 4.0), "round": (1001, "#ff8c1a", 24.0), "flags": (1002, "#2fd0ff", 24.0)}
+    # Mark every spare, the used ones larger and by revision
+    marks = {"free spare": (1000, "#d8d8d8", 4.0), "used in A1": (1001, "#ff8c1a", 24.0),
+             "taken in A2": (1002, "#2fd0ff", 24.0)}
     for row in rows:
-        mark = "unused" if row["used_in_a1"] == "no" else row["change"]
+        if row["used_in_a1"] == "yes":
+            mark = "used in A1"
+        elif row["used_in_a2"] == "yes":
+            mark = "taken in A2"
+        else:
+            mark = "free spare"
         number, _, size = marks[mark]
         width_um, height_um = cells_size[row["type"]]
         centre_x = float(row["x_um"]) + width_um / 2
@@ -342,10 +381,24 @@ def draw(rows, cells_size, gds, png, width, generated):
         box = db.DBox(centre_x - size / 2, centre_y - size / 2, centre_x + size / 2, centre_y + size / 2)
         top.shapes(layout.layer(number, 0)).insert(box)
 
-    # Show the macros, the cell outlines and the marks
+    # Draw the legend under the die
+    legend_layer = (1003, "#ffffff")
+    text_height = die.width() / 40
+    font = db.TextGenerator.default_generator()
+    x = die.left
+    y = die.bottom - 2 * text_height
+    for label, (number, _, _) in marks.items():
+        top.shapes(layout.layer(number, 0)).insert(db.DBox(x, y, x + text_height, y + text_height))
+        text = font.text(label, layout.dbu, text_height / font.dheight())
+        text.move(int(round((x + 1.5 * text_height) / layout.dbu)), int(round(y / layout.dbu)))
+        top.shapes(layout.layer(legend_layer[0], 0)).insert(text)
+        x += 1.5 * text_height + text.bbox().width() * layout.dbu + 2 * text_height
+
+    # Show the macros, the cell outlines, the marks and the legend
     view.clear_layers()
     shown = [((25, 0), 0x2e4d2e, 0), ((189, 4), 0x303030, 1)]
     shown += [((number, 0), int(colour[1:], 16), 0) for number, colour, _ in marks.values()]
+    shown += [((legend_layer[0], 0), int(legend_layer[1][1:], 16), 0)]
     for (layer, datatype), colour, pattern in shown:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layer}/{datatype}@1"
@@ -370,33 +423,61 @@ def kind_title(kind):
     return kind
 
 
-def write_rst(path, rows, csv_name, png_name, before_def, after_def, generated):
+def purposes(revision, changes):
+    counts = Counter(changes.values())
+    parts = [f"{counts[change]} for {CHANGE_TITLES[change]}" for change in CHANGES[revision] if counts[change]]
+    if len(parts) == 1:
+        return f"for {CHANGE_TITLES[next(iter(counts))]}"
+    return ", ".join(parts[:-1]) + " and " + parts[-1]
+
+
+def plain(text):
+    """Text of a report line, with the characters that reStructuredText would take as markup escaped"""
+    return re.sub(r"[*`|]|_(?=\W|$)", lambda match: "\\" + match.group(0), text)
+
+
+def write_rst(path, rows, changes, functions, csv_name, png_name, inputs, generated):
     kinds = Counter(cluster_kind(row["cluster"]) for row in rows)
     cluster_kinds = Counter(cluster_kind(name) for name in {row["cluster"] for row in rows})
     types = Counter(row["type"] for row in rows)
-    used = [row for row in rows if row["used_in_a1"] == "yes"]
-    used_kinds = Counter(cluster_kind(row["cluster"]) for row in used)
-    used_types = Counter(row["type"] for row in used)
-    used_changes = Counter(row["change"] for row in used)
+    used = {revision: [row for row in rows if row[f"used_in_{revision.lower()}"] == "yes"] for revision in ("A1", "A2")}
+    used_kinds = {revision: Counter(cluster_kind(row["cluster"]) for row in used[revision]) for revision in used}
+    used_types = {revision: Counter(row["type"] for row in used[revision]) for revision in used}
+    a2_rows = [row for row in rows if row["used_in_a2"] == "yes" and row["used_in_a1"] == "no"]
+    a2_clusters = sorted({row["cluster"] for row in a2_rows})
 
+    summary = f"The block carries {len(rows)} spare cells in {sum(cluster_kinds.values())} clusters."
+    if used["A1"]:
+        summary += f" Revision A1 takes {len(used['A1'])} of them, {purposes('A1', changes['A1'])}."
+    else:
+        summary += " Revision A1 takes none of them."
+    if a2_rows:
+        clusters = [f"``{name}``" for name in a2_clusters]
+        if len(clusters) > 1:
+            clusters = [", ".join(clusters[:-1]) + " and " + clusters[-1]]
+        summary += (f" Revision A2 takes {len(a2_rows)} more, {purposes('A2', changes['A2'])}, from the "
+                    f"cluster{'s' if len(a2_clusters) > 1 else ''} {clusters[0]}, "
+                    f"so {len(used['A2'])} spare cells are in use in A2.")
+    else:
+        summary += " Revision A2 takes none."
     lines = [
         f".. {generated}",
         "",
         "Spare cells",
         "===========",
         "",
-        f"The block carries {len(rows)} spare cells in {sum(cluster_kinds.values())} clusters. Revision A1 "
-        f"takes {len(used)} of them, {used_changes['round']} for round half to even and "
-        f"{used_changes['flags']} for the sticky saturation flags.",
+        summary,
         "",
         f"You find every spare cell in ``{csv_name}``, with its type, its cluster and the lower-left",
-        "corner of the cell in um. For a flop the table also gives the clock port that drives it and its",
-        "scan chain, with the position counted from ``scan_in`` and the first flop at 0. A spare counts",
-        "as used when one of its inputs has left the net that it had in revision A0 (a tie, clock or scan",
-        "net), or when its output drives a pin that it did not drive in A0. The change that took it is",
-        "read from the ECO's report of the spares it took, where the function names a ``round_*`` net or",
-        "a saturation, flag or spare control and status net. Where the report is silent, the names of",
-        "the nets and cells that the spare joins decide.",
+        "corner of the cell in um. For a flop the table also gives the clock port that drives it in A2",
+        "and its scan chain, with the position counted from ``scan_in`` and the first flop at 0. A spare",
+        "counts as used in A1 when one of its inputs has left the net that it had in revision A0 (a tie,",
+        "clock or scan net), or when its output drives a pin that it did not drive in A0. A spare counts",
+        "as taken in A2 when it differs from A1 in the same way, and a spare used in A1 stays used in A2.",
+        "The change that took a spare is read from the ECO's report of the spares that it took, where the",
+        "function names a ``round_*`` net, a saturation, flag or spare control and status net, or the",
+        "ring's status strobe. The map is not written when a used spare is missing from the report of its",
+        "revision, or when a reported spare is connected as in the revision before.",
         "",
         "Clusters",
         "--------",
@@ -408,10 +489,11 @@ def write_rst(path, rows, csv_name, png_name, before_def, after_def, generated):
         "     - clusters",
         "     - cells",
         "     - used in A1",
+        "     - used in A2",
     ]
     for kind in sorted(kinds, key=lambda name: (name != "grid", name)):
-        lines += [f"   * - {kind_title(kind)}", f"     - {cluster_kinds[kind]}",
-                  f"     - {kinds[kind]}", f"     - {used_kinds[kind]}"]
+        lines += [f"   * - {kind_title(kind)}", f"     - {cluster_kinds[kind]}", f"     - {kinds[kind]}",
+                  f"     - {used_kinds['A1'][kind]}", f"     - {used_kinds['A2'][kind]}"]
     lines += [
         "",
         "Cell types",
@@ -423,9 +505,30 @@ def write_rst(path, rows, csv_name, png_name, before_def, after_def, generated):
         "   * - type",
         "     - cells",
         "     - used in A1",
+        "     - used in A2",
     ]
     for cell_type in sorted(types):
-        lines += [f"   * - ``{cell_type}``", f"     - {types[cell_type]}", f"     - {used_types[cell_type]}"]
+        lines += [f"   * - ``{cell_type}``", f"     - {types[cell_type]}",
+                  f"     - {used_types['A1'][cell_type]}", f"     - {used_types['A2'][cell_type]}"]
+    if a2_rows:
+        lines += [
+            "",
+            "Cells taken in A2",
+            "-----------------",
+            "",
+            "The function is quoted from the ECO's report and begins with the net that the cell drives.",
+            "",
+            ".. list-table::",
+            "   :header-rows: 1",
+            "",
+            "   * - cell",
+            "     - type",
+            "     - function",
+        ]
+        for row in a2_rows:
+            net, _, rest = functions[row["name"]].partition(", ")
+            lines += [f"   * - ``{row['name']}``", f"     - ``{row['type']}``",
+                      f"     - ``{net}``" + (f", {plain(rest)}" if rest else "")]
     lines += [
         "",
         "Map",
@@ -433,12 +536,14 @@ def write_rst(path, rows, csv_name, png_name, before_def, after_def, generated):
         "",
         f".. image:: {png_name}",
         "",
-        "The picture shows the macros in green and the cell outlines in grey. Each spare cell is a small",
-        "light square. A used spare is a large orange square for round half to even, or a large blue",
-        "square for the saturation flags.",
+        "The picture is drawn from the merged GDS of A2. It shows the macros in green and the cell",
+        "outlines in grey. Each free spare cell is a small light square. A spare used in A1 is a large",
+        "orange square, and a spare taken in A2 is a large blue square, as the legend under the layout",
+        "shows.",
         "",
-        f"The table, this page and the picture are generated by ``make spare-map`` from ``{before_def}``",
-        f"and ``{after_def}``, so you should not edit them by hand.",
+        f"The table, this page and the picture are generated by ``make spare-map`` from ``{inputs[0]}``,",
+        f"``{inputs[1]}`` and ``{inputs[2]}``, with the ECO reports ``{inputs[3]}``",
+        f"and ``{inputs[4]}``, so you should not edit them by hand.",
     ]
     path.write_text("\n".join(lines) + "\n")
     say(f"wrote {path}")
@@ -446,10 +551,12 @@ def write_rst(path, rows, csv_name, png_name, before_def, after_def, generated):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--before-def", type=Path, required=True, help="routed DEF of revision A0")
-    parser.add_argument("--after-def", type=Path, required=True, help="routed DEF of revision A1")
-    parser.add_argument("--after-gds", type=Path, required=True, help="merged GDS of revision A1, for the picture")
-    parser.add_argument("--eco-report", type=Path, help="the ECO's report of the spares it took, read if present")
+    parser.add_argument("--a0-def", type=Path, required=True, help="routed DEF of revision A0")
+    parser.add_argument("--a1-def", type=Path, required=True, help="routed DEF of revision A1")
+    parser.add_argument("--a2-def", type=Path, required=True, help="routed DEF of revision A2")
+    parser.add_argument("--a1-report", type=Path, required=True, help="report of the spares that A1's ECO took")
+    parser.add_argument("--a2-report", type=Path, required=True, help="report of the spares that A2's ECO took")
+    parser.add_argument("--gds", type=Path, required=True, help="merged GDS of revision A2, for the picture")
     parser.add_argument("--lef", type=Path, action="append",
                         help="cell and macro LEFs, the platform's cells and the kit's SRAMs if none is given")
     parser.add_argument("--csv", type=Path, required=True)
@@ -458,58 +565,68 @@ def main():
     parser.add_argument("--width", type=int, default=640)
     options = parser.parse_args()
 
+    # Check the inputs before the long reads
+    for path in (options.a0_def, options.a1_def, options.a2_def, options.a1_report, options.a2_report, options.gds):
+        if not path.is_file():
+            fail(f"no input {path}")
+
     cells, sizes = read_pin_directions(options.lef or [CELL_LEF] + [SRAM_LEF / f"{name}.lef" for name in MACROS])
-    before = Design(options.before_def)
-    after = Design(options.after_def)
-    tracer = Tracer(after, cells)
+    designs = {"A0": Design(options.a0_def), "A1": Design(options.a1_def), "A2": Design(options.a2_def)}
 
-    # Find the spares of revision A0 again in A1
-    spares = sorted(name for name in before.components if name.startswith("spare_"))
+    # Find the spares of revision A0 again in A1 and A2
+    first = designs["A0"]
+    spares = {name: first.components[name][0] for name in sorted(first.components) if name.startswith("spare_")}
     if not spares:
-        fail(f"no spare cells in {options.before_def}")
-    for name in spares:
-        if name not in after.components:
-            fail(f"{name} is missing from {options.after_def}")
-        if after.components[name] != before.components[name]:
-            fail(f"{name} differs between the revisions: {before.components[name]} and {after.components[name]}")
-    listed = read_eco_report(options.eco_report, set(spares))
-    say(f"{len(spares)} spare cells, {len(listed)} taken in the ECO's report")
+        fail(f"no spare cells in {options.a0_def}")
+    for revision in ("A1", "A2"):
+        design = designs[revision]
+        for name in spares:
+            if name not in design.components:
+                fail(f"{name} is missing from {design.path}")
+            if design.components[name] != first.components[name]:
+                fail(f"{name} differs between A0 and {revision}: {first.components[name]} and {design.components[name]}")
+    listed = {}
+    functions = {}
+    for revision, report in (("A1", options.a1_report), ("A2", options.a2_report)):
+        listed[revision], functions[revision] = read_eco_report(report, revision, spares)
+        say(f"{len(listed[revision])} spares in the ECO report of {revision}")
+    say(f"{len(spares)} spare cells")
 
-    # Decide which spares A1 takes
-    used = {}
-    for name in spares:
-        master = before.components[name][0]
-        if master not in cells:
-            fail(f"no LEF view of {master} ({name})")
-        pins = taken_pins(name, cells[master], before, after)
-        if pins:
-            used[name] = pins
-    for name in listed:
-        if name not in used:
-            fail(f"{name} is in the ECO's report but connected as in revision A0")
-    if listed and set(used) - set(listed):
-        fail(f"{len(set(used) - set(listed))} used spares are missing from the ECO's report, "
-             f"{sorted(set(used) - set(listed))[0]} first")
-    changes = attribute(used, after, listed)
-    say(f"{len(used)} spares used: " + ", ".join(f"{count} {change}" for change, count in sorted(Counter(changes.values()).items())))
+    # Decide which spares A1 takes from A0, and A2 from A1
+    used = {"A1": taken_spares(spares, cells, designs["A0"], designs["A1"])}
+    changed = taken_spares(spares, cells, designs["A1"], designs["A2"])
+    for name in sorted(set(changed) & set(used["A1"])):
+        say(f"note: {name}, used in A1, has {', '.join(changed[name])} connected differently in A2")
+    used["A2"] = {name: pins for name, pins in changed.items() if name not in used["A1"]}
+    changes = {}
+    for revision in ("A1", "A2"):
+        changes[revision] = attribute(revision, used[revision], designs[revision], listed[revision])
+        counts = Counter(changes[revision].values())
+        say(f"{revision} takes {len(used[revision])} spares: "
+            + (", ".join(f"{count} {change}" for change, count in sorted(counts.items())) or "none"))
 
     # Tabulate every spare
+    tracer = Tracer(designs["A2"], cells)
     rows = []
-    for name in spares:
-        master, x, y, _ = after.components[name]
+    for name, master in spares.items():
+        _, x, y, _ = designs["A2"].components[name]
         match = SPARE_NAME.match(name)
         if not match:
             fail(f"{name} does not name its cluster")
         row = {"name": name, "type": master, "cluster": match.group(1), "x_um": f"{x:.2f}", "y_um": f"{y:.2f}",
                "clock": "", "scan_chain": "", "scan_position": "",
-               "used_in_a1": "yes" if name in used else "no", "change": changes.get(name, "")}
+               "used_in_a1": "yes" if name in used["A1"] else "no",
+               "used_in_a2": "yes" if name in used["A1"] or name in used["A2"] else "no",
+               "change": changes["A1"].get(name) or changes["A2"].get(name, "")}
         if "SCD" in cells[master]:
             chain, position = tracer.scan_chain(name)
             row.update(clock=tracer.clock(name), scan_chain=str(chain), scan_position=str(position))
         rows.append(row)
 
-    generated = (f"Generated by flow/spare_map.py (make spare-map) from {options.before_def} "
-                 f"and {options.after_def}. Do not edit.")
+    # Write the table, the page and the picture
+    inputs = (options.a0_def, options.a1_def, options.a2_def, options.a1_report, options.a2_report)
+    generated = (f"Generated by flow/spare_map.py (make spare-map) from {inputs[0]}, {inputs[1]} and {inputs[2]}, "
+                 f"with the ECO reports {inputs[3]} and {inputs[4]}. Do not edit.")
     options.csv.parent.mkdir(parents=True, exist_ok=True)
     text = io.StringIO()
     text.write(f"# {generated}\n")
@@ -518,8 +635,8 @@ def main():
     writer.writerows(rows)
     options.csv.write_text(text.getvalue())
     say(f"wrote {options.csv}, {len(rows)} rows")
-    write_rst(options.rst, rows, options.csv.name, options.png.name, options.before_def, options.after_def, generated)
-    draw(rows, sizes, options.after_gds, options.png, options.width, generated)
+    write_rst(options.rst, rows, changes, functions["A2"], options.csv.name, options.png.name, inputs, generated)
+    draw(rows, sizes, options.gds, options.png, options.width, generated)
     say("PASS")
 
 
