@@ -139,3 +139,18 @@ a2-reset-arrival: $(A2_FLOW_DIR)/final.spef $(A2_FLOW_DIR)/eco_reset_sinks.txt
 	  RESET_ARRIVAL_DIR=$(A2_CHECKS_DIR)/reset_arrival RESET_EXTRA_SINKS=$(A2_FLOW_DIR)/eco_reset_sinks.txt
 
 .PHONY: a2-xor a2-scan-check a2-reset-check-netlist a2-reset-arrival
+
+# The status strobe's paths at slow and at fast, one session a corner
+A2_PATHS_DIR := $(A2_DIR)/paths
+A2_PATHS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+a2-paths: flow/strobe_paths.tcl $(A2_FLOW_DIR)/final.spef $(A2_FLOW_DIR)/eco_reset_sinks.txt
+	mkdir -p $(A2_PATHS_DIR)
+	for corner in $(A2_PATHS_CORNERS); do \
+	  FLOW_DIR=$(A2_FLOW_DIR) PATHS_CORNER=$$corner PATHS_SDC=constraints/func.sdc \
+	    PATHS_REPORT=$(A2_PATHS_DIR)/$$corner.rpt $(PNR_RUN) flow/strobe_paths.tcl > $(A2_PATHS_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(A2_PATHS_DIR)/$$corner.log; exit 1; }; \
+	  grep '^strobe-paths:' $(A2_PATHS_DIR)/$$corner.log; \
+	done
+
+.PHONY: a2-paths
