@@ -994,12 +994,12 @@ falls again. Each word is loaded exactly once, and the core cannot replace
    * - the oldest status that a capture returns
      - 8 ring cycles
      - 10 ring cycles
-   * - first status word after a reset, counted from the edge at which the ring reset or core reset port rises
-     - sixth ``ring_clk`` edge
-     - seventh ``ring_clk`` edge
-   * - a ring reset alone: status reads 0 until the next word arrives, after the release
-     - about 4 ring cycles
-     - about 5 ring cycles
+   * - first status word after a reset, counted in ``ring_clk`` edges after ``ring_rst_n`` or ``core_rst_n`` rises
+     - sixth edge
+     - seventh edge
+   * - a ring reset alone: status reads 0 until the first word arrives, counted from the ring reset's release at the third edge
+     - 3 ring cycles (stated as about 4 above)
+     - 4 ring cycles
    * - a capture reads a saturation flag cleared, after the ``ring_update`` that clears it
      - 12 or more ring cycles
      - 14 or more ring cycles
@@ -1037,8 +1037,12 @@ assertion of the link reset therefore loads a word.
      - both of the above. Status reads 0 until the first word after the later release, loaded at the seventh ``ring_clk`` edge after the later of the two ports rises
 
 The ring master's rules after a release are unchanged: a ring command may
-follow 4 ``ring_clk`` cycles after the ring reset's release, and a capture
-then reads 0 until the first word arrives.
+follow 4 ``ring_clk`` cycles after the ring reset's release. In revision A2
+that first command falls on the seventh edge, the edge that loads the first
+word, so a capture there still reads 0 (or, after a core reset alone, the
+word held through the reset). Capture one ring cycle later to read the first
+word after the release. After a core reset that word shows the core halted,
+with its sticky bits and saturation flags cleared.
 
 Design choice
 ~~~~~~~~~~~~~
