@@ -9,12 +9,14 @@ floorplan in the implementation plan.
 Revisions
 ---------
 
-The block is handed off in two revisions. Revision A0 is the base design.
+The block is handed off in three revisions. Revision A0 is the base design.
 Revision A1 is a metal-only respin of A0, in which spare
-cells that A0 already placed are wired into the logic. Both revisions have
+cells that A0 already placed are wired into the logic, and revision A2 is a
+metal-only respin of A1 in the same way. All three revisions have
 the same outline, pins, supply straps, keep-out, cell placement and clock
-trees, so A1 drops into A0's place on the chip with no change to the
-floorplan or to the routing around the block. The differences are in
+trees, so A1 and A2 drop into A0's place on the chip with no change to the
+floorplan or to the routing around the block. They are pin-compatible, and
+their views differ only in timing. The differences are in
 behaviour:
 
 - MAC results are rounded half to even in A1, where A0 rounds half up.
@@ -41,6 +43,34 @@ The rounding rule, the events that set a flag, the clear and reset rules and
 the ring latencies are given in the Revision A1 section of the Aalborg-EXU
 interface. Software written for A0 runs on A1 unchanged, except where it
 depends on the result of a rounding tie or on status bits 7:4 reading 0.
+
+Revision A2 behaves as A1, except at the ring side of the status handshake.
+Its load of the status word is strobed by a register, so that no reset can
+load a word, and the ring keeps the last status word through a core reset in
+every case. Each status word then reaches the ring one ``ring_clk`` cycle
+later than in A0 and A1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - with both clocks at speed
+     - revisions A0 and A1
+     - revision A2
+   * - oldest status that a capture returns
+     - 8 ring cycles
+     - 10 ring cycles
+   * - capture that reads a saturation flag cleared, after the clearing update
+     - 12 ring cycles
+     - 14 ring cycles
+   * - first status word after a reset, in ``ring_clk`` edges after the reset port rises
+     - sixth
+     - seventh
+
+A ring master that polls status with margin over these figures needs no
+change. After a ring reset, a capture as the first command allowed by the
+ring's rules reads 0 in A2; capture one cycle later to see the first word.
+The Revision A2 section of the Aalborg-EXU interface gives the handshake and
+its resets in full.
 
 Placement and pins
 ------------------
@@ -186,11 +216,11 @@ corner.
      - ``tools/synth.tcl``, ``tools/tools.mk``
      - slow
      - slow
-   * - layout stages, placement to routing, and the A1 ECO
+   * - layout stages, placement to routing, and the A1 and A2 ECOs
      - ``flow/config.tcl``, ``flow/corners.tcl``
      - slow and fast
      - slow and fast
-   * - timing views of both revisions
+   * - timing views of every revision
      - ``flow/views.tcl``
      - the view's corner
      - the view's corner
@@ -206,6 +236,10 @@ corner.
      - ``flow/eco_paths.tcl``
      - slow
      - slow
+   * - A2 strobe path report (``make a2-paths``)
+     - ``flow/strobe_paths.tcl``
+     - slow and fast, one session each
+     - slow and fast
    * - hand-off SDC, written and read back
      - ``flow/write_sdc.tcl``
      - slow
@@ -215,7 +249,7 @@ corner.
      - slow, typical and fast
      - slow, typical and fast
 
-Release 1.2 signs off both revisions with these files. Releases 1.0 and 1.1
+Releases 1.2 and 1.3 sign off every revision with these files. Releases 1.0 and 1.1
 were signed off with sign-off's default standard-cell Liberty, the flow
 platform's revision 0.1.3, and the platform's copy of the 512x64 SRAM
 views; their figures stand as they were run. The hand-off's timing views
@@ -258,10 +292,11 @@ ports are tied off inside the block.
 Hand-off views
 --------------
 
-``make handoff`` fills ``build/handoff/A0`` and ``build/handoff/A1``, one
-folder for each revision, with the files below. It takes the layouts, views
-and sign-off reports as they were built and rebuilds none of them, so run
-``make layout``, ``make a1-layout``, ``make a1-views`` and the sign-off of
+``make handoff`` fills ``build/handoff/A0``, ``build/handoff/A1`` and
+``build/handoff/A2``, one folder for each revision, with the files below. It
+takes the layouts, views and sign-off reports as they were built and
+rebuilds none of them, so run ``make layout``, ``make a1-layout``,
+``make a2-layout``, ``make a1-views``, ``make a2-views`` and the sign-off of
 each revision first. It stops with a list of what is missing if any input is
 absent, if the DEF or GDS is not the one that the revision's sign-off read,
 if that sign-off did not end in PASS or OPEN, or if a view is older than the
@@ -313,7 +348,7 @@ DEF. A folder is replaced only when every step has passed.
      - map of the spare cells
      - 
    * - ``xor.rpt``
-     - layout XOR of A1 against A0, in the A1 folder only
+     - layout XOR of the revision against A0, in the A1 and A2 folders only
      - 
    * - ``MANIFEST``
      - size and SHA-256 of every other file in the folder
@@ -322,7 +357,8 @@ DEF. A folder is replaced only when every step has passed.
 The timing models include the functional constraints' 5% derates, so do not
 derate the ``exu`` cell again at the top. They have no arcs for ``scan_en``
 and ``scan_mode``, which the functional mode holds at 0. A1's views are made
-from A1's database by the same script as A0's.
+from A1's database, and A2's from A2's, by the same script as A0's, one
+session a corner, so that each view carries only its own corner's delays.
 
 The platform's extraction rules for this kit hold a single, nominal model,
 so only one SPEF exists, and it serves all three corners. Sign-off times the
