@@ -272,23 +272,27 @@ signoff: layout a1-layout a1-synth a2-layout a2-synth
 
 .PHONY: signoff signoff-a0 signoff-a1 signoff-a2 equiv-final
 
-# Revision A0's results against another build of them, byte for byte
+# A revision's results against another build of them, byte for byte
 COMPARE_FILES := synth/exu_synth.v flow/final.def flow/final.gds flow/final.v flow/final.spef flow/exu.lef
+COMPARE_NAME := compare-a0
 
 compare-a0:
-	@if [ -z "$(COMPARE_BUILD)" ]; then echo "compare-a0: FAIL, COMPARE_BUILD names no build"; exit 1; fi
+	@if [ -z "$(COMPARE_BUILD)" ]; then echo "$(COMPARE_NAME): FAIL, COMPARE_BUILD names no build"; exit 1; fi
 	@failed=0; \
 	for file in $(COMPARE_FILES); do \
 	  if cmp -s $(BUILD)/$$file $(COMPARE_BUILD)/$$file; then \
-	    echo "compare-a0: same     $$(sha256sum $(BUILD)/$$file | cut -c1-16)  $$file"; \
+	    echo "$(COMPARE_NAME): same     $$(sha256sum $(BUILD)/$$file | cut -c1-16)  $$file"; \
 	  else \
-	    echo "compare-a0: DIFFERS  $$file"; failed=$$((failed + 1)); \
+	    echo "$(COMPARE_NAME): DIFFERS  $$file"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "compare-a0: FAIL, $$failed files differ from $(COMPARE_BUILD)"; exit 1; fi; \
-	echo "compare-a0: PASS, $(words $(COMPARE_FILES)) files equal those of $(COMPARE_BUILD)"
+	if [ $$failed -ne 0 ]; then echo "$(COMPARE_NAME): FAIL, $$failed files differ from $(COMPARE_BUILD)"; exit 1; fi; \
+	echo "$(COMPARE_NAME): PASS, $(words $(COMPARE_FILES)) files equal those of $(COMPARE_BUILD)"
 
-.PHONY: compare-a0
+compare-a1:
+	$(MAKE) --no-print-directory compare-a0 COMPARE_NAME=compare-a1 COMPARE_FILES="$(addprefix a1/,$(COMPARE_FILES))"
+
+.PHONY: compare-a0 compare-a1
 
 include tb/bench.mk
 include eco/eco.mk
