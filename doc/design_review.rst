@@ -11,7 +11,9 @@ requirements, which added cases R3-1 to R3-10. A reading of the
 122.88 MHz speed grade against the requirements, the plan and the limits
 added cases R4-1 to R4-3. A reading of sign-off with the kit's own Liberty
 at every corner against the requirements, the plan and the new limits added
-cases R5-1 to R5-5. Each row
+cases R5-1 to R5-5. A reading of the requirements, the plan, the RTL of the
+ring's status handshake and the plan for revision A2 added cases R6-1 to
+R6-6. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row is closed only when that test or run exists and passes.
 
@@ -202,9 +204,9 @@ covers it. A row is closed only when that test or run exists and passes.
    * - R3-10
      - The ring side's new-status strobe is the XOR of two flops cleared by the ring link reset, not a register. Their clears arrive up to 0.23 ns apart at slow, and a ``ring_clk`` edge inside that window loads the status holding word, which the core side reloads in every cycle of a core reset
      - minor
-     - none in A0 or A1. The loaded word is a status word of the core in reset, and the next word replaces it within 8 ring cycles. The interface and the plan say which strobe is a register. A metal-only fix is possible, since the three free ``ring_clk`` spare flops lie within the ECO's 120 um reach of the strobe's two flops, its XNOR ``_28993_`` and the 19 load enables (``spare_ring_2_flop_6`` is nearest, 102 um from the box of the two flops and the XNOR). A registered strobe, cleared by ``ring_link_reset_n``, would load each status word one ring cycle later, and ``status_seen_q`` would have to toggle with that load, or the core could replace ``status_hold_q`` first. The ring would then see each status word and its acknowledge one ring cycle later, which needs a testbench change. The testbench is locked for the 122.88 MHz speed grade, so the fix waits for a later release
-     - ``make reset-arrival`` gives the spread. The spare distances were measured on the routed A0 DEF with the ECO's Manhattan gap to a box of cell centres. No simulation of the window or of a registered strobe was run
-     - open
+     - none in A0 or A1. The loaded word is ``status_hold_q`` at that edge: the last word that the core loaded before ``core_rst_n`` fell, the running core's status at the first ``core_clk`` edge after it, or a mix of the two. No word is sent while the core is held in reset, so it stays for the whole reset (the interface, Resets, corrects the earlier "replaced within 8 ring cycles"). Revision A2 registers the strobe with two ``ring_clk`` spare flops and two spare inverters of the ring's clusters (the interface, Revision A2; R6-1 to R6-6)
+     - ``make skew-window-a1`` fails on A1 (``SKEW-WINDOW FAIL``, A1 loads the next word W' in the window) and ``make skew-window`` passes on A2; A2's bench ``a2_status``; A2's sign-off in release 1.3 (``runs/ring-strobe.rst``). ``make reset-arrival`` gives the spread. No gate-level simulation of the window was run
+     - closed in A2; A0 and A1 keep it, listed in ``signoff/pending``
    * - R4-1
      - The crossing bounds of 8.68 ns are justified as one functional ``core_clk`` period, which is 0.54 ns wrong in ``func122``, and editing the crossing constraints changes an input of A0's synthesis and layout
      - moderate
@@ -252,4 +254,40 @@ covers it. A row is closed only when that test or run exists and passes.
      - minor
      - past records stay as they were run; the kit-Liberty figures go into a new run record, ``runs/kit-liberty.rst``
      - none, a rule for the records
+     - closed
+   * - R6-1
+     - A test that forces a register inside the design cannot be part of the sign-off bench, which also runs on the flat netlists and may not reach inside the design, so every netlist run of A2 would fail
+     - serious
+     - the skew window is an RTL check of its own, ``checks/skew_window_tb.sv``, built from A1's and from A2's patched sources; A2's bench tests the handshake's resets through the ports only
+     - ``make skew-window-a1`` (fails) and ``make skew-window`` (passes); A2's bench on its netlists in A2's sign-off (``runs/ring-strobe.rst``)
+     - closed
+   * - R6-2
+     - Expecting "the last word sent before the reset" lets A1 pass: at the only edges where forcing one flop matters, A1 loads W', which has been sent
+     - serious
+     - the check expects W, the last word loaded, forces after the acknowledge has left, checks that both flops hold 1 there, and fails as void when W' equals W or the flops are not both 1
+     - the same runs; void shown once with the core halted (W' = W) and once on a word whose toggle is 0
+     - closed
+   * - R6-3
+     - The crossing entries name ``u_ring.status_seen_q`` as the toggle that the core synchronizes, and every configuration includes them. Feeding the core's synchronizer from a spare flop would leave the entry matching nothing in A2, and naming the spare would fail A0 and A1
+     - moderate
+     - ``status_seen_q`` stays the acknowledge, and the new flop ``status_taken_q`` stands ahead of it
+     - the crossing check of all three revisions in release 1.3
+     - closed
+   * - R6-4
+     - ``ring_link_reset_n`` drives 7 clear pins, and no cell may be added, so two more clears could pass the fanout limit of 8
+     - moderate
+     - the ECO counts the loads of the net that clears ``status_seen_q`` and takes a pair of spare inverters only where two more would pass 8. In A1's final layout that net drives 5 clear pins and a buffer to the other 2, so the new clears bring it to 8 and no pair is taken
+     - the ECO log (``runs/ring-strobe.rst``), sign-off's electrical check of A2, and ``make a2-reset-arrival``, which finds 9 sinks of the ring link reset
+     - closed
+   * - R6-5
+     - The spare flop clears to 0 and has only Q, while the existing compare gives 1 for hold, so a strobe wired straight from the XNOR to the enables would load at every ring edge while the link is in reset
+     - moderate
+     - a spare inverter on each side of the strobe flop: the XNOR drives the flop's D through one, and the flop's Q drives the existing enable net through the other, so a cleared strobe holds
+     - A2's bench ``a2_status``, the skew-window check on A2, and ``make a2-equiv``
+     - closed
+   * - R6-6
+     - A2 moves the status figures stated for A0 and A1 (8 ring cycles, about 4 after a ring reset, the A1 flag timing), and R3-10 called the loaded word one of the core in reset, although the core runs to the fourth ``core_clk`` edge after ``core_rst_n`` falls
+     - minor
+     - the interface's Revision A2 section restates each figure beside A0's and A1's, and the corrected Resets section says which word is loaded
+     - A2's bench waits by the new figures (``a2_status`` checks the first word at the seventh edge)
      - closed
