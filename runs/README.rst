@@ -213,6 +213,26 @@ the diagnosis and the fix that followed.
      - 0
      - 47.6%
      - ``kit-liberty.rst``
+   * - skew-window check on A1's RTL (review case R3-10)
+     - 4bd6948
+     - zero-delay simulation, SKEW-WINDOW FAIL as required
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ring-strobe.rst``
+   * - record runs of A0, A1 and A2 (registered status strobe)
+     - ee63bfa
+     - SIGNOFF PASS three times (record)
+     - +0.372, +0.373, +0.373 (``func122``)
+     - 0
+     - +0.080, +0.082, +0.082
+     - 1 at the routing stage (A0)
+     - 0
+     - 47.6%
+     - ``ring-strobe.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.
