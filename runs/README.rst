@@ -233,6 +233,16 @@ the diagnosis and the fix that followed.
      - 0
      - 47.6%
      - ``ring-strobe.rst``
+   * - release 1.3, clean clone, A0, A1 and A2
+     - 4bd6948
+     - GDS with fill, SIGNOFF PASS three times (release)
+     - +0.372, +0.373, +0.373 (``func122``)
+     - 0
+     - +0.080, +0.082, +0.082
+     - 1 at the routing stage (A0)
+     - 0
+     - 47.6%
+     - ``ring-strobe.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

@@ -202,3 +202,16 @@ The crossing report of A2 (``crossings/crossings.tsv``, 54 crossings)
 equals A1's and A0's line for line, and nothing is unlisted. The core
 still synchronizes ``u_ring.status_seen_q``; the new flops lie in
 ``ring_clk`` behind ``u_status_req_sync``, so no new crossing appears.
+
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 4bd6948, with
+``build/`` linked to an empty folder (110 minutes), gave the figures of the
+record runs above: SIGNOFF PASS for exu (31), exu-a1 (32) and exu-a2 (32),
+release true, nothing unrun, the record check 16 of 16 in each, and
+``own-checks: 9 passed, 0 failed``. A2's synthesized netlist, final DEF,
+GDS, netlist and SPEF there equal those of the record run byte for byte.
+In the same checkout ``make compare-a0`` (against release 1.0's build) and
+``make compare-a1`` (against release 1.2's build) passed.
+
