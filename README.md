@@ -14,60 +14,66 @@ ring, clocked at 25 MHz, holds control and status.
 ![Layout of exu: X banks west, IMEM stack north centre between two canyons, Y banks east, the PLL keep-out in the southwest corner](doc/layout.png)
 
 The picture is made by `make doc/layout.png` from the routed layout of
-revision A0. The block comes in two revisions. A0 is the base design, and A1
+revision A0. The block comes in three revisions. A0 is the base design, A1
 is a metal-only respin of A0 that rounds MAC results half to even and adds a
 sticky saturation flag for each slot (the Revision A1 section of
-`doc/interface.rst`).
+`doc/interface.rst`), and A2 is a metal-only respin of A1 that loads the
+ring's status word from a registered strobe, so that no reset can load a
+word (the Revision A2 section). All three are pin-compatible.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. "Release 1.2" is
+Figures come from the runs named in the last column. "Release 1.3" is
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-1645bdf, which built both revisions from the RTL and timed every corner
-with the process kit's own Liberty (see Release 1.2 below). Its figures
-equal those of the record runs (`make signoff SIGNOFF_FLAGS=--record` on the
-working tree at commit 8a1a2f2), which are in `runs/signoff.csv`. "Release
+4bd6948, which built all three revisions from the RTL and timed every
+corner with the process kit's own Liberty (see Release 1.3 below). Its
+figures equal those of the record runs (`make signoff SIGNOFF_FLAGS=--record`
+on the working tree at commit ee63bfa), which are in `runs/signoff.csv`.
+"Release 1.2" is the same command on commit 1645bdf (`runs/kit-liberty.rst`),
+whose A0 and A1 figures release 1.3 repeats. "Release
 1.1" is the same command on commit 3ffcc68 (`runs/speed-grade.rst`) and
 "release 1.0" on commit d760b8a (`runs/closure.rst`), both timed with the
 flow platform's older copy of the standard-cell Liberty. Run records are in
 `runs/`.
 
-| target | specification | A0 | A1 | run |
-|---|---|---|---|---|
-| core clock at 115.2 MHz (`func`), setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +0.914 ns | +0.915 ns | release 1.2 |
-| core clock at 122.88 MHz (`func122`), setup at slow | 8.138 ns | +0.372 ns | +0.373 ns | release 1.2 |
-| hold at slow and fast, 50 ps uncertainty, every mode | met | +0.080 ns fast, +0.304 ns slow | +0.082 ns fast, +0.304 ns slow | release 1.2 |
-| scan shift mode, both clocks 40 ns | met | setup +3.45 ns, hold +0.080 ns | setup +3.44 ns, hold +0.082 ns | release 1.2 |
-| Liberty of every timing reader | the kit's | standard cells 0.1.4, SRAMs 1.0.4, from `$PDK_ROOT` at every corner | same | release 1.2, `doc/integration.rst` (Liberty) |
-| throughput at 115.2 MHz | 4,800 MACs per 48 kHz sample | 4,800 | 4,800 | `test=workload`, release 1.2 |
-| throughput at 122.88 MHz | 2,560 cycles per sample | 5,120: the workload's 2.0 MACs per cycle (96 more MACs in 48 more cycles per pass) times 2,560 | 5,120 | `test=workload`, release 1.2 |
-| size | about 31,000 cells | 30,820 synthesized, 28,377 without buffers and ties | 31,021, 28,643 | release 1.2 |
-| outline, die-area goal | at most 2,367,000 um2, 1.3:1 | 1,753.44 x 1,346.94 um, 2,361,778 um2 (1.30:1) | same, frozen | release 1.2 |
-| utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows, 49.6% of the rows alone | same cells | `make layout-check` in release 1.2 |
-| global-route overflow at the routing stage | none | 1 track over the adjusted capacity, on an edge with free tracks (open) | only ECO nets rerouted | `make layout` at e266dc8, d760b8a, b11201d, in release 1.1 and in release 1.2 |
-| keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same | `make layout-check`, release 1.2 |
-| static IR drop | within 3% per rail | 0.135% (1.62 mV) at 122.88 MHz from the generated feed points; 0.127% (1.52 mV) at 115.2 MHz | 0.135%; 0.127% at 115.2 MHz | release 1.2; power run at 115.2 MHz (`runs/kit-liberty.rst`) |
-| spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 68 of 1,366 used, 65 within 60 um | `make layout-check` in release 1.2, `doc/spare_cells.rst` |
-| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.085 ns | met | release 1.2 |
-| DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean | release 1.2 |
-| layout below Metal1 | A1 equal to A0 | | identical; Metal2 to Metal5 and Via1 to Via4 differ | `make xor` in release 1.2 |
-| A0 layout | release 1.0's | synthesized netlist, final DEF, merged GDS, netlist, SPEF and LEF byte for byte | | `make compare-a0` on release 1.2's build |
-| equivalence of the final netlist with its RTL | proved | proved, no undecided point | proved | `make equiv-final` and `make a1-equiv` in release 1.2 |
-| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 99.3% | release 1.2 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release 1.2 |
-| power at the workload | | 30.6 mW at typical, 122.88 MHz; 28.7 mW at 115.2 MHz | 30.6 mW; 28.7 mW | release 1.2; power run at 115.2 MHz (`runs/kit-liberty.rst`) |
+| target | specification | A0 | A1 | A2 | run |
+|---|---|---|---|---|---|
+| core clock at 115.2 MHz (`func`), setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +0.914 ns | +0.915 ns | +0.915 ns | release 1.3 |
+| core clock at 122.88 MHz (`func122`), setup at slow | 8.138 ns | +0.372 ns | +0.373 ns | +0.373 ns | release 1.3 |
+| hold at slow and fast, 50 ps uncertainty, every mode | met | +0.080 ns fast, +0.304 ns slow | +0.082 ns fast, +0.304 ns slow | +0.082 ns fast, +0.304 ns slow | release 1.3 |
+| scan shift mode, both clocks 40 ns | met | setup +3.45 ns, hold +0.080 ns | setup +3.44 ns, hold +0.082 ns | setup +3.45 ns, hold +0.082 ns | release 1.3 |
+| Liberty of every timing reader | the kit's | standard cells 0.1.4, SRAMs 1.0.4, from `$PDK_ROOT` at every corner | same | same | release 1.3, `doc/integration.rst` (Liberty) |
+| throughput at 115.2 MHz | 4,800 MACs per 48 kHz sample | 4,800 | 4,800 | 4,800 | `test=workload`, release 1.3 |
+| throughput at 122.88 MHz | 2,560 cycles per sample | 5,120: the workload's 2.0 MACs per cycle (96 more MACs in 48 more cycles per pass) times 2,560 | 5,120 | 5,120 | `test=workload`, release 1.3 |
+| size | about 31,000 cells | 30,820 synthesized, 28,377 without buffers and ties | 31,021, 28,643 | 31,069, 28,721 | release 1.3 |
+| outline, die-area goal | at most 2,367,000 um2, 1.3:1 | 1,753.44 x 1,346.94 um, 2,361,778 um2 (1.30:1) | same, frozen | same, frozen | release 1.3 |
+| utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows, 49.6% of the rows alone | same cells | same cells | `make layout-check` in release 1.3 |
+| global-route overflow at the routing stage | none | 1 track over the adjusted capacity, on an edge with free tracks (open) | only ECO nets rerouted | only ECO nets rerouted | `make layout` at e266dc8, d760b8a, b11201d, in releases 1.1, 1.2 and 1.3 |
+| keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same | same | `make layout-check`, release 1.3 |
+| static IR drop | within 3% per rail | 0.135% (1.62 mV) at 122.88 MHz from the generated feed points; 0.127% (1.52 mV) at 115.2 MHz | 0.135%; 0.127% at 115.2 MHz | 0.135% | release 1.3; power run at 115.2 MHz (`runs/kit-liberty.rst`) |
+| spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 68 of 1,366 used, 65 within 60 um | 72 of 1,366 used: A1's 68 and 4 of the ring's clusters | `make layout-check` in release 1.3, `doc/spare_cells.rst` |
+| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.085 ns | met | met | release 1.3 |
+| DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean | release 1.3 |
+| layout below Metal1 | A1 and A2 equal to A0 | | identical; Metal2 to Metal5 and Via1 to Via4 differ | identical; Metal2 to Metal5 and Via1 to Via4 differ, Metal1 unchanged | `make xor` and `make a2-xor` in release 1.3 |
+| A0 and A1 layouts | release 1.0's and release 1.3's | synthesized netlist, final DEF, merged GDS, netlist, SPEF and LEF byte for byte equal to release 1.0's | the same six files byte for byte equal to release 1.3's | | `make compare-a0` and `make compare-a1` on release 1.3's build |
+| equivalence of the final netlist with its RTL | proved | proved, no undecided point | proved | proved | `make equiv-final`, `make a1-equiv` and `make a2-equiv` in release 1.3 |
+| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 99.3% | 99.7%, 99.3% | release 1.3 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release 1.3 |
+| ring keeps the last status word through a core reset | as the interface states (Register ring) | not met when a ring edge falls in the link reset's clear skew (R3-10, listed miss) | not met, as A0 | met, registered strobe | `make skew-window-a1` (fails), `make skew-window` in release 1.3 |
+| power at the workload | | 30.6 mW at typical, 122.88 MHz; 28.7 mW at 115.2 MHz | 30.6 mW; 28.7 mW | 30.4 mW over a window 1.3% longer (the bench waits one more ring cycle per status read), energy 0.6% above A1's | release 1.3; power run at 115.2 MHz for A0 and A1 (`runs/kit-liberty.rst`) |
 
 ## Status
 
-Release 1.2 is the last release. Revision A0 and revision A1 each give
-SIGNOFF PASS with `--release` in `func`, `func122` and `shift` at every
-corner, timed with the process kit's own Liberty, and the project's own
-checks pass (scan shift through all eight chains, the four-state reset
-checks on the RTL and the placed netlist, the placed-design check and the
-reset arrival at slow and fast in `func` and `func122`). A0's layout is
-release 1.0's byte for byte. The XOR of the two merged GDS shows no
-difference outside the routing stack, and each final netlist is proved
-equal to its RTL.
+Release 1.3 is the last release. Revisions A0, A1 and A2 each give SIGNOFF
+PASS with `--release` in `func`, `func122` and `shift` at every corner,
+timed with the process kit's own Liberty, and the project's own checks pass
+(scan shift through all eight chains, the four-state reset checks on the
+RTL and the placed netlist, the placed-design check, the reset arrival at
+slow and fast in `func` and `func122`, and on A2 the skew-window check, scan
+shift, the four-state reset check of its final netlist and its reset
+arrival). A0's layout is release 1.0's and A1's is release 1.2's, byte for
+byte. The XORs of A1 and A2 against A0 show no difference outside the
+routing stack, and each final netlist is proved equal to its RTL.
 
 Open, and listed in `signoff/pending` or `doc/design_review.rst`:
 
@@ -76,19 +82,63 @@ Open, and listed in `signoff/pending` or `doc/design_review.rst`:
   that still has free tracks. The routing stage runs without the congestion
   allowance and detailed routing ends with no violations
   (`runs/groute-congestion.rst`). The specification asks for none.
-- Review case R3-10: the ring side takes a new status word straight from
-  the synchronized toggle, so a ring edge during a reset's assertion skew
-  can load the status word of the core in reset. A free `ring_clk` spare
-  flop is in reach and could register the strobe, but that delays the ring's
-  status and acknowledge by one ring cycle and needs a testbench change,
-  which waits for a later release.
+- Review case R3-10 stays in revisions A0 and A1, whose layouts are fixed:
+  the ring side loads a status word straight from a compare of two flops
+  that the link reset clears, so a core reset alone can leave the ring
+  holding a status word mixed from two core cycles until the core runs
+  again (`make skew-window-a1` fails, `runs/ring-strobe.rst`). Revision A2
+  closes it.
 
-Not run: gate-level simulation with delays. DRC and LVS treat the two
-kit SRAMs as black boxes and do not check inside them (sign-off's note).
+Not run: gate-level simulation with delays, so the skew window itself is
+shown only at zero delay with a forced flop. DRC and LVS treat the two kit
+SRAMs as black boxes and do not check inside them (sign-off's note).
 
 RTL freeze is declared at commit de3ee90. The one change since, the
 read-data selection of commit 909cf2f, has its reason in
 `runs/groute-congestion.rst` and review case R3-1.
+
+## Release 1.3
+
+Release 1.3 is commit 4bd6948, with the records and documents that follow
+it. It adds revision A2, a metal-only ECO on A1's routed database that
+registers the ring side's status strobe with two `ring_clk` spare flops and
+two spare inverters of the ring's clusters, and closes review case R3-10 in
+A2. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of it,
+with `build/` linked to an empty folder, rebuilt all three revisions from
+the RTL in 110 minutes and ended:
+
+    SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS exu-a1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS exu-a2: 32 passed; not applicable: rebuilt, levels
+    own-checks: 9 passed, 0 failed
+    signoff: 9 passed, 0 failed
+
+All three reports say release true and leave no check unrun, and the record
+check matched `runs/signoff.csv` (16 of 16 items in each). The equivalence
+of each final netlist with its RTL, the XORs of A1 and A2 against A0 and the
+skew-window check on A2 passed in the same run. Worst setup at slow and
+hold at fast, in ns:
+
+| mode | A0 setup | A0 hold | A1 setup | A1 hold | A2 setup | A2 hold |
+|---|---|---|---|---|---|---|
+| `func`, 8.68 ns | +0.914 | +0.080 | +0.915 | +0.082 | +0.915 | +0.082 |
+| `func122`, 8.138 ns | +0.372 | +0.080 | +0.373 | +0.082 | +0.373 | +0.082 |
+| `shift`, 40 ns | +3.445 | +0.080 | +3.444 | +0.082 | +3.452 | +0.082 |
+
+A2's worst paths in the functional modes are A1's. Its new flops have
++28.77 ns of setup (to `scan_out[7]`) and +0.212 ns of hold on their worst
+paths (`make a2-paths` on the record run's layout, which the release
+rebuilt byte for byte). Power at the workload is 30.42 mW for A2 against
+30.63 mW for A1, over a window 1.3% longer because the bench waits one
+more ring cycle for each status read; the energy is 0.6% higher. In the
+same checkout, `make compare-a0` against a build of release 1.0's commit
+d760b8a and `make compare-a1` against release 1.2's build found A0's and
+A1's synthesized netlist, final DEF, merged GDS, netlist, SPEF and LEF equal
+byte for byte, and `make a1-views a2-views handoff` wrote the three
+hand-off folders, whose summaries name the release run's reports. Closed in
+this release: revision A2, the corrected Resets section of the interface,
+and review cases R3-10 (in A2) and R6-1 to R6-6. Open: the items listed
+under Status. `runs/ring-strobe.rst` has the runs and paths.
 
 ## Release 1.2
 
@@ -183,11 +233,11 @@ listed in `doc/integration.rst`, and `runs/closure.rst` has the runs.
 | document | content |
 |---|---|
 | `doc/plan.rst` | targets, units, pipeline, clocking, floorplan, and the sizes and margins derived from them |
-| `doc/interface.rst` | everything seen at the ports and registers, with a section on revision A1 |
-| `doc/integration.rst` | pins, supplies, clocks, resets, port timing, both revisions and the hand-off views |
+| `doc/interface.rst` | everything seen at the ports and registers, with sections on revisions A1 and A2 |
+| `doc/integration.rst` | pins, supplies, clocks, resets, port timing, the three revisions and the hand-off views |
 | `doc/design_review.rst` | the review findings, their fixes and the runs that cover them |
-| `doc/spare_cells.rst` | the spare cells and those that revision A1 uses, with `spare_cells.csv` and a picture |
-| `tb/README.rst` | the testbench, its runs and what each covers, for both revisions |
+| `doc/spare_cells.rst` | the spare cells and those that revisions A1 and A2 use, with `spare_cells.csv` and a picture |
+| `tb/README.rst` | the testbench, its runs and what each covers, for A0 and A1; A2's test is described in `runs/ring-strobe.rst` |
 | `runs/README.rst` | the table of layout and sign-off runs |
 | `tools/README.rst` | the tools, their versions and the step each one runs |
 
@@ -203,13 +253,17 @@ results to survive a fresh checkout.
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through global placement with the placed-design check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed DEF. It ends with `N passed, N failed` |
 | `make bench` | the testbench, every run, in the simulator |
 | `make a1-bench` | the revision A1 testbench on the patched copy of the sources |
+| `make a2-bench` | the revision A2 testbench, A1's patched further |
 | `make synth` | the synthesized netlist in `build/synth` |
 | `make layout` | revision A0, floorplan to GDS, SPEF, LEF and Liberty views in `build/flow` |
 | `make a1-layout` | revision A1 by the ECO scripts on A0's routed database, in `build/a1/flow` |
+| `make a2-layout` | revision A2 by the strobe ECO on A1's routed database, in `build/a2/flow` |
+| `make a2-paths` | the status strobe's paths in revision A2 at slow and fast |
+| `make skew-window`, `make skew-window-a1` | the skew window of review case R3-10 on A2's RTL (passes) and on A1's (fails, the listed miss) |
 | `make a1-paths` | revision A1 at the slow corner in `func122` (`PATHS_MODE` names another mode): each MAC slot's worst path to the rounded result, the round tree's path to bit 0, and the flag and status paths, with their spare stages |
-| `make compare-a0 COMPARE_BUILD=DIR` | revision A0's netlists, DEF, GDS, SPEF and LEF against another build, byte for byte |
-| `make signoff` | both revisions from the RTL to GDS, sign-off of each in `func`, `func122` and `shift`, the equivalence of each final netlist, the XOR and the project's own checks |
-| `make handoff` | the hand-off views of both revisions in `build/handoff` (see `doc/integration.rst`) |
-| `make own-checks` | scan shift through every chain, the four-state reset checks, the placed-design check and the reset arrival |
+| `make compare-a0 COMPARE_BUILD=DIR` | revision A0's netlists, DEF, GDS, SPEF and LEF against another build, byte for byte (`make compare-a1` for A1's) |
+| `make signoff` | all three revisions from the RTL to GDS, sign-off of each in `func`, `func122` and `shift`, the equivalence of each final netlist, the XORs of A1 and A2 against A0 and the project's own checks |
+| `make handoff` | the hand-off views of the three revisions in `build/handoff` (see `doc/integration.rst`) |
+| `make own-checks` | scan shift through every chain, the four-state reset checks, the placed-design check, the reset arrival, the skew-window check on A2, and scan, reset and reset-arrival checks on A2's final netlist |
 
 `.ci/run` installs what the checks need and runs `make ci`.
