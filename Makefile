@@ -306,3 +306,4 @@ include tools/tools.mk
 include tools/gls.mk
 include checks/skew_window.mk
 include gls/gls.mk
+include flow/tieoffs.mk
