@@ -2,7 +2,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 
 --- a/tb/exu_tb.sv
 +++ b/tb/exu_tb.sv
-@@ -202,13 +202,17 @@
+@@ -245,13 +245,17 @@
  
    // Ring clock at a random phase to the core clock
    realtime ring_phase = 0;
@@ -24,7 +24,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
      end
    end
  
-@@ -234,6 +238,7 @@
+@@ -277,6 +281,7 @@
    } update_t;
  
    trace_t  trace[$];
@@ -32,7 +32,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
    update_t updates[$];
    int      resyncs[$];
    bit      loose_mode = 0;
-@@ -453,6 +458,7 @@
+@@ -496,6 +501,7 @@
      axi_drive();
  
      trace.push_back(entry);
@@ -40,7 +40,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
      last_entry = entry;
    endtask
  
-@@ -862,10 +868,10 @@
+@@ -905,10 +911,10 @@
      endtask
  
      // Shift in a control word, C3 first, and update
@@ -53,7 +53,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
        bytes[1] = start[7:0];
        bytes[2] = {7'b0, start[8]};
        bytes[3] = 0;
-@@ -1110,6 +1116,7 @@
+@@ -1153,6 +1159,7 @@
      endtask
  
      `include "exu_tb_tests.svh"
@@ -61,7 +61,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
  
    endclass
  
-@@ -1117,20 +1124,18 @@
+@@ -1174,18 +1181,10 @@
  
    // Main sequence
  
@@ -72,17 +72,10 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 -    verbose = $test$plusargs("verbose");
 -    if ($value$plusargs("max_errors=%d", max_errors)) ;
 -    if ($value$plusargs("period_ns=%f", period)) core_period = period;
--    random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
+-    ring_phase = ring_phase_for(seed);
+-    $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns, ring phase %0.2f ns", $time, test_name, seed,
+-             core_period, ring_period, ring_phase);
 +  realtime test_start = 0;
-+
-+  // Seed the random numbers of a test, which also give the ring clock phase
-+  function automatic void seed_random(int unsigned value);
-+    random_state = 32'h9e37_79b9 ^ (value * 32'h85eb_ca6b);
-     if (random_state == 0) random_state = 1;
-     void'(rand32());
-     ring_phase = 1.0 + (rand32() % 3700) / 100.0;
--    $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", $time, test_name, seed, core_period, ring_period);
-+  endfunction
  
 -    // Hold both resets while both clocks run
 +  // Hold both resets while both clocks run
@@ -90,19 +83,21 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
      core_rst_n = 0;
      -> ports_written;
      ring_rst_n = 0;
-@@ -1152,8 +1157,10 @@
+@@ -1207,9 +1206,11 @@
      join
      repeat (8) @(posedge ring_clk);
      tb.core_cycles(4);
 +  endtask
  
+-    seed_case(test_name);
 -    case (test_name)
 +  task automatic run_test(string name);
++    seed_case(name);
 +    case (name)
        "latency":    tb.test_latency();
        "conflicts":  tb.test_conflicts();
        "alu":        tb.test_alu();
-@@ -1166,24 +1173,110 @@
+@@ -1222,24 +1223,112 @@
        "reset_ring": tb.test_reset_ring();
        "reset_both": tb.test_reset_both();
        "workload":   tb.test_workload();
@@ -154,7 +149,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +    core_period = 8.68;
 +    if ($value$plusargs("period_ns=%f", period)) core_period = period;
 +
-+    seed_random(next_seed);
++    ring_phase = ring_phase_for(next_seed);
 +    test_start = $realtime;
 +    core_stopped = 0;
 +    ring_stopped = 0;
@@ -175,8 +170,9 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +    verbose = $test$plusargs("verbose");
 +    if ($value$plusargs("max_errors=%d", max_errors)) ;
 +    if ($value$plusargs("period_ns=%f", period)) core_period = period;
-+    seed_random(seed);
-+    $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", $time, test_name, seed, core_period, ring_period);
++    ring_phase = ring_phase_for(seed);
++    $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns, ring phase %0.2f ns", $time, test_name, seed,
++             core_period, ring_period, ring_phase);
 +
 +    start_design();
 +    run_test(test_name);
@@ -191,7 +187,8 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +      restart_design(then_seed);
 +      test_name = then_name;
 +      seed = then_seed;
-+      $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", $time, test_name, seed, core_period, ring_period);
++      $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns, ring phase %0.2f ns", $time, test_name, seed,
++               core_period, ring_period, ring_phase);
 +      start_design();
 +      run_test(test_name);
 +      second_checks = checks - checks_before;
@@ -373,7 +370,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +      foreach (clipping[i]) expect_equal({"table: ", clipping[i].name}, reference_round(case_accumulator(clipping[i])), clipping[i].result);
 +
 +      // Every case in both MAC slots at once, then both results out
-+      $display("[%0t] a1_round: %0d directed cases in slots 0 and 1", $time, cases.size());
++      begin_case($sformatf("a1_round: %0d directed cases in slots 0 and 1", cases.size()));
 +      image = new(0);
 +      program_start(image);
 +      load_constants(image, regs, values);
@@ -393,7 +390,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +      // Ties that saturate, one slot at a time, each with its flag
 +      foreach (clipping[i])
 +        for (int s = 0; s < 2; s++) begin
-+          $display("[%0t] a1_round: %s in slot %0d", $time, clipping[i].name, s);
++          begin_case($sformatf("a1_round: %s in slot %0d", clipping[i].name, s));
 +          image = new(256);
 +          program_start(image);
 +          load_constants(image, regs, values);
@@ -411,7 +408,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +
 +      // Random ties, just above and just below, against the reference and the model
 +      for (int s = 0; s < 2; s++) begin
-+        $display("[%0t] a1_round: random ties in slot %0d", $time, s);
++        begin_case($sformatf("a1_round: random ties in slot %0d", s));
 +        wanted.delete();
 +        image = new(0);
 +        program_start(image);
@@ -664,7 +661,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +      // Each saturating operation in each slot sets that slot's flag alone
 +      for (int s = 0; s < 4; s++)
 +        for (int kind = 0; kind < (s < 2 ? 9 : 6); kind++) begin
-+          $display("[%0t] a1_flags: %s in slot %0d", $time, kind_name(kind), s);
++          begin_case($sformatf("a1_flags: %s in slot %0d", kind_name(kind), s));
 +          image = saturate_program(0, s, kind, result);
 +          load_program(image);
 +          run_and_halt(0);
@@ -684,7 +681,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +        end
 +
 +      // Results that do not saturate, and clipped 1-cycle results that a collision discards
-+      $display("[%0t] a1_flags: results that set no flag", $time);
++      begin_case("a1_flags: results that set no flag");
 +      load_program(quiet_program(0));
 +      run_and_halt(0);
 +      wanted = '{32'h8000_0000, 32'h7fff_ffff, 32'h7fff_ffff, 32'h8000_0000, 32'h007f_ffff, 32'hff80_0000,
@@ -692,7 +689,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +      expect_words("results that do not saturate", wanted);
 +      expect_flags("results that do not saturate", 0);
 +
-+      $display("[%0t] a1_flags: clipped 1-cycle results discarded in a collision", $time);
++      begin_case("a1_flags: clipped 1-cycle results discarded in a collision");
 +      load_program(collide_program(0, 0));
 +      run_and_halt(0);
 +      wanted = '{reference_round(reference_product(HALF, 32'h0030_0000)), model.mem_v[MEM_X][5], model.mem_v[MEM_Y][6]};
@@ -700,13 +697,13 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +      expect_flags("clipped 1-cycle results discarded", 0, 4'b0101);
 +      clear_flags(0, 1);
 +
-+      $display("[%0t] a1_flags: a clipped MAC result wins a collision", $time);
++      begin_case("a1_flags: a clipped MAC result wins a collision");
 +      load_program(collide_program(0, 1));
 +      run_and_halt(0);
 +      expect_flags("clipped MAC results in a collision", 4'b0011, 4'b0001);
 +
 +      // Bits 7:4 clear only the flags, CLEAR only the other sticky bits
-+      $display("[%0t] a1_flags: flag clears and CLEAR leave each other's bits", $time);
++      begin_case("a1_flags: flag clears and CLEAR leave each other's bits");
 +      clear_flags(4'b1111);
 +      expect_flags("after the flags alone were cleared", 0, 4'b0001);
 +      clear_flags(0, 1);
@@ -753,7 +750,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +        program_image image;
 +        int event_offset, event_cycle, kept_last, cleared_first;
 +        bit [3:0] flags, sticky;
-+        $display("[%0t] a1_flags: clear in the cycle of a saturation in slot %0d", $time, s);
++        begin_case($sformatf("a1_flags: clear in the cycle of a saturation in slot %0d", s));
 +        image = coincident_program(0, s, event_offset);
 +        load_program(image);
 +        kept_last = -1;
@@ -791,7 +788,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +      for (int n = 0; n < 8; n++) begin
 +        int s;
 +        s = n % 4;
-+        $display("[%0t] a1_flags: capture 12 ring cycles after a clear of slot %0d", $time, s);
++        begin_case($sformatf("a1_flags: capture 12 ring cycles after a clear of slot %0d", s));
 +        load_program(sticky_program(0));
 +        mark_output();
 +        run_program(0);
@@ -811,7 +808,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +        int event_offset, event_cycle;
 +        realtime event_time;
 +        bit [3:0] flags, sticky;
-+        $display("[%0t] a1_flags: capture 8 ring cycles after a saturation in slot %0d", $time, s);
++        begin_case($sformatf("a1_flags: capture 8 ring cycles after a saturation in slot %0d", s));
 +        image = coincident_program(0, s, event_offset);
 +        load_program(image);
 +        mark_output();
@@ -837,7 +834,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +      bit [3:0] during;
 +      bit [3:0] sticky;
 +
-+      $display("[%0t] a1_flags: core reset alone", $time);
++      begin_case("a1_flags: core reset alone");
 +      load_program(sticky_program(0));
 +      mark_output();
 +      run_program(0);
@@ -857,7 +854,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +      expect_flags("after a core reset", 0);
 +      check_status("after a core reset");
 +
-+      $display("[%0t] a1_flags: ring reset alone", $time);
++      begin_case("a1_flags: ring reset alone");
 +      for (int kind = 0; kind < 2; kind++) begin
 +        bit [31:0] result;
 +        load_program(saturate_program(0, 2 * kind, 0, result));
@@ -875,7 +872,7 @@ Revision A1 testbench: the a1_round and a1_flags tests, and a second test in one
 +    // A clear merged behind a word in transit with a later word that writes 0 is lost
 +    task a1_merged_clear();
 +      bit [31:0] result;
-+      $display("[%0t] a1_flags: a clear merged with a later word", $time);
++      begin_case("a1_flags: a clear merged with a later word");
 +      load_program(saturate_program(0, 1, 0, result));
 +      run_and_halt(0);
 +      @(negedge core_clk);

@@ -2,7 +2,7 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
 
 --- a/tb/exu_tb.sv
 +++ b/tb/exu_tb.sv
-@@ -1051,7 +1051,7 @@
+@@ -1094,7 +1094,7 @@
  
      task clear_sticky_bits();
        ring_write(0, 1, 0);
@@ -11,7 +11,7 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
      endtask
  
      // Marker and register set-up that every program starts with
-@@ -1117,6 +1117,7 @@
+@@ -1160,6 +1160,7 @@
  
      `include "exu_tb_tests.svh"
      `include "exu_tb_a1_tests.svh"
@@ -19,7 +19,7 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
  
    endclass
  
-@@ -1175,6 +1176,7 @@
+@@ -1225,6 +1226,7 @@
        "workload":   tb.test_workload();
        "a1_round":   tb.test_a1_round();
        "a1_flags":   tb.test_a1_flags();
@@ -29,7 +29,7 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
  
 --- a/tb/exu_tb_tests.svh
 +++ b/tb/exu_tb_tests.svh
-@@ -1282,7 +1282,7 @@
+@@ -1312,7 +1312,7 @@
          mark_output();
          ring_write(1, 0, 64);
          imem_running = 1;
@@ -38,7 +38,7 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
          ring_read(status);
          expect_equal("RUN_PENDING during the IMEM burst", status[2][2], 1);
          expect_equal("HALTED during the IMEM burst", status[0][0], 1);
-@@ -1595,7 +1595,7 @@
+@@ -1625,7 +1625,7 @@
        core_cycles(200);
        mark_loose(1);
        ring_write(0, 0, 0);
@@ -71,8 +71,8 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
        for (int n = 0; n < 8; n++) begin
          int s;
          s = n % 4;
--        $display("[%0t] a1_flags: capture 12 ring cycles after a clear of slot %0d", $time, s);
-+        $display("[%0t] a1_flags: capture %0d ring cycles after a clear of slot %0d", $time, RING_STATUS_AFTER_UPDATE, s);
+-        begin_case($sformatf("a1_flags: capture 12 ring cycles after a clear of slot %0d", s));
++        begin_case($sformatf("a1_flags: capture %0d ring cycles after a clear of slot %0d", RING_STATUS_AFTER_UPDATE, s));
          load_program(sticky_program(0));
          mark_output();
          run_program(0);
@@ -92,8 +92,8 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
          int event_offset, event_cycle;
          realtime event_time;
          bit [3:0] flags, sticky;
--        $display("[%0t] a1_flags: capture 8 ring cycles after a saturation in slot %0d", $time, s);
-+        $display("[%0t] a1_flags: capture %0d ring cycles after a saturation in slot %0d", $time, RING_STATUS_AGE, s);
+-        begin_case($sformatf("a1_flags: capture 8 ring cycles after a saturation in slot %0d", s));
++        begin_case($sformatf("a1_flags: capture %0d ring cycles after a saturation in slot %0d", RING_STATUS_AGE, s));
          image = coincident_program(0, s, event_offset);
          load_program(image);
          mark_output();
@@ -214,7 +214,7 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
 +      axi_burst b, c;
 +      string where;
 +      where = $sformatf("core reset %s (ring edge %0d %0d ns), read at edge %0d", place_text(place), n, offset, last);
-+      $display("[%0t] a2_status: %s", $time, where);
++      begin_case($sformatf("a2_status: %s", where));
 +      if (!running) sticky_status(old);
 +
 +      // Reset A, with the old word kept
@@ -269,7 +269,7 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
 +      axi_burst b, c;
 +      string where;
 +      where = $sformatf("ring reset %s (ring edge %0d %0d ns), read at edge %0d", place_text(place), n, offset, last);
-+      $display("[%0t] a2_status: %s", $time, where);
++      begin_case($sformatf("a2_status: %s", where));
 +      if (running) begin
 +        mark_output();
 +        run_program(200);
@@ -317,7 +317,7 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
 +      axi_burst b, c;
 +      string where;
 +      where = $sformatf("both resets, %s released last, read at edge %0d", ring_last ? "ring_rst_n" : "core_rst_n", last);
-+      $display("[%0t] a2_status: %s", $time, where);
++      begin_case($sformatf("a2_status: %s", where));
 +      @(negedge ring_clk);
 +      core_rst_n = 0;
 +      ring_rst_n = 0;

@@ -158,13 +158,22 @@ module exu_tb;
   bit verbose = 0;
   int max_errors = 20;
 
-  // Pseudo-random numbers, independent of the simulator's generator
-  int unsigned random_state = 32'h1234_5678;
+  // Pseudo-random numbers, independent of the simulator's generator. The tests draw from the state of
+  // the case that runs and the engine from a state of its own, and both are seeded again from the seed
+  // and the case's title at the start of every case. A case therefore draws the same numbers whatever
+  // ran before it and wherever the drive point lies.
+  int unsigned random_state = 1;
+  int unsigned engine_state = 1;
+
+  function automatic int unsigned xorshift(int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
 
   function automatic int unsigned rand32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
+    random_state = xorshift(random_state);
     return random_state;
   endfunction
 
@@ -174,6 +183,36 @@ module exu_tb;
 
   function automatic bit chance(int percent);
     return (rand32() % 100) < percent;
+  endfunction
+
+  function automatic int unsigned engine_rand32();
+    engine_state = xorshift(engine_state);
+    return engine_state;
+  endfunction
+
+  function automatic bit engine_chance(int percent);
+    return (engine_rand32() % 100) < percent;
+  endfunction
+
+  // State for a name and the seed: FNV-1a over the name, mixed with the seed, and a few warm-up steps
+  function automatic int unsigned named_state(string name, int unsigned stream);
+    int unsigned state;
+    state = 32'h811c_9dc5 ^ stream;
+    for (int i = 0; i < name.len(); i++) state = (state ^ name[i]) * 32'h0100_0193;
+    state ^= seed * 32'h9e37_79b9;
+    state ^= state >> 16;
+    state *= 32'h85eb_ca6b;
+    state ^= state >> 13;
+    state *= 32'hc2b2_ae35;
+    state ^= state >> 16;
+    if (state == 0) state = 1;
+    repeat (4) state = xorshift(state);
+    return state;
+  endfunction
+
+  function automatic void seed_case(string name);
+    random_state = named_state(name, 0);
+    engine_state = named_state(name, 1);
   endfunction
 
   function automatic void fail(string text);
@@ -437,7 +476,7 @@ module exu_tb;
     end
 
     // Drive the stream source
-    if (core_rst_n && !source_held && source_words.size() != 0 && (s_axis_tvalid || chance(source_percent))) begin
+    if (core_rst_n && !source_held && source_words.size() != 0 && (s_axis_tvalid || engine_chance(source_percent))) begin
       s_axis_tvalid = 1;
       s_axis_tdata = source_words[0][31:0];
       s_axis_tlast = source_words[0][32];
@@ -451,7 +490,7 @@ module exu_tb;
     entry.s_last = s_axis_tlast;
 
     // Drive the stream sink
-    m_axis_tready = chance(sink_percent);
+    m_axis_tready = engine_chance(sink_percent);
     entry.m_ready = m_axis_tready;
 
     axi_drive();
@@ -606,7 +645,7 @@ module exu_tb;
     if (write_now != null) begin
       axi_burst b;
       b = write_now;
-      if (!b.address_sent && (aw_valid_held || chance(axi_valid_percent))) begin
+      if (!b.address_sent && (aw_valid_held || engine_chance(axi_valid_percent))) begin
         s_axi_awvalid = 1;
         s_axi_awid = b.id;
         s_axi_awaddr = b.addr;
@@ -615,7 +654,7 @@ module exu_tb;
         s_axi_awburst = b.kind;
       end
       aw_valid_held = s_axi_awvalid;
-      if (b.beats_sent <= b.len && b.beats_sent != b.hold_at_beat && (w_valid_held || chance(axi_valid_percent))) begin
+      if (b.beats_sent <= b.len && b.beats_sent != b.hold_at_beat && (w_valid_held || engine_chance(axi_valid_percent))) begin
         s_axi_wvalid = 1;
         s_axi_wdata = b.data[b.beats_sent];
         s_axi_wstrb = b.strobe[b.beats_sent];
@@ -624,13 +663,13 @@ module exu_tb;
         if (b.wrong_last == 2) s_axi_wlast = b.beats_sent == 0;
       end
       w_valid_held = s_axi_wvalid;
-      s_axi_bready = chance(axi_ready_percent);
+      s_axi_bready = engine_chance(axi_ready_percent);
     end
 
     if (read_now != null) begin
       axi_burst b;
       b = read_now;
-      if (!b.address_sent && (ar_valid_held || chance(axi_valid_percent))) begin
+      if (!b.address_sent && (ar_valid_held || engine_chance(axi_valid_percent))) begin
         s_axi_arvalid = 1;
         s_axi_arid = b.id;
         s_axi_araddr = b.addr;
@@ -639,29 +678,29 @@ module exu_tb;
         s_axi_arburst = b.kind;
       end
       ar_valid_held = s_axi_arvalid;
-      s_axi_rready = chance(axi_ready_percent);
+      s_axi_rready = engine_chance(axi_ready_percent);
     end
 
     // Change the payload of every channel whose valid is low, which the slave must ignore
     if (axi_idle_noise) begin
       if (!s_axi_awvalid) begin
-        s_axi_awid = rand32();
-        s_axi_awaddr = rand32();
-        s_axi_awlen = rand32();
-        s_axi_awsize = rand32();
-        s_axi_awburst = rand32();
+        s_axi_awid = engine_rand32();
+        s_axi_awaddr = engine_rand32();
+        s_axi_awlen = engine_rand32();
+        s_axi_awsize = engine_rand32();
+        s_axi_awburst = engine_rand32();
       end
       if (!s_axi_wvalid) begin
-        s_axi_wdata = rand32();
-        s_axi_wstrb = rand32();
-        s_axi_wlast = rand32();
+        s_axi_wdata = engine_rand32();
+        s_axi_wstrb = engine_rand32();
+        s_axi_wlast = engine_rand32();
       end
       if (!s_axi_arvalid) begin
-        s_axi_arid = rand32();
-        s_axi_araddr = rand32();
-        s_axi_arlen = rand32();
-        s_axi_arsize = rand32();
-        s_axi_arburst = rand32();
+        s_axi_arid = engine_rand32();
+        s_axi_araddr = engine_rand32();
+        s_axi_arlen = engine_rand32();
+        s_axi_arsize = engine_rand32();
+        s_axi_arburst = engine_rand32();
       end
     end
   endfunction
@@ -1116,6 +1155,20 @@ module exu_tb;
 
   bench tb = new;
 
+  // Ring clock phase, drawn from the seed alone unless +ring_phase_ns gives it
+  function automatic realtime ring_phase_for(int unsigned value);
+    int unsigned state;
+    real given;
+    if ($value$plusargs("ring_phase_ns=%f", given)) begin
+      if (given > 0 && given <= ring_period) return given;
+      fail($sformatf("+ring_phase_ns=%0.3f is outside 0 to %0.1f ns, the drawn phase is used", given, ring_period));
+    end
+    state = 32'h9e37_79b9 ^ (value * 32'h85eb_ca6b);
+    if (state == 0) state = 1;
+    state = xorshift(xorshift(state));
+    return 1.0 + (state % 3700) / 100.0;
+  endfunction
+
   // Main sequence
 
   initial begin
@@ -1125,11 +1178,9 @@ module exu_tb;
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("max_errors=%d", max_errors)) ;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
-    random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
-    if (random_state == 0) random_state = 1;
-    void'(rand32());
-    ring_phase = 1.0 + (rand32() % 3700) / 100.0;
-    $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", $time, test_name, seed, core_period, ring_period);
+    ring_phase = ring_phase_for(seed);
+    $display("[%0t] test %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns, ring phase %0.2f ns", $time, test_name, seed,
+             core_period, ring_period, ring_phase);
 
     // Hold both resets while both clocks run
     core_rst_n = 0;
@@ -1154,6 +1205,7 @@ module exu_tb;
     repeat (8) @(posedge ring_clk);
     tb.core_cycles(4);
 
+    seed_case(test_name);
     case (test_name)
       "latency":    tb.test_latency();
       "conflicts":  tb.test_conflicts();

@@ -59,6 +59,12 @@
       void'(image.put(0, 0, slot == 2 ? ptrop(OP_SETP, ptr, bp(partner, 0)) : 0, slot == 3 ? ptrop(OP_SETP, ptr, bp(partner, 0)) : 0));
     endfunction
 
+    // Title of a case, whose random numbers come from the seed and this title
+    function void begin_case(string title);
+      $display("[%0t] %s", $time, title);
+      seed_case(title);
+    endfunction
+
     task cancel_pending_start();
       model_sync();
       if (start_pending && find_rise(start_entry) < 0) start_pending = 0;
@@ -178,12 +184,12 @@
       int first;
       bit [31:0] data;
 
-      $display("[%0t] latency: loading X and Y words for the loads", $time);
+      begin_case("latency: loading X and Y words for the loads");
       fill_memory(MEM_X, 0, 64);
       fill_memory(MEM_Y, 0, 64);
 
       // Slots 0 and 1
-      $display("[%0t] latency: ALU and MAC results of slots 0 and 1", $time);
+      begin_case("latency: ALU and MAC results of slots 0 and 1");
       image = new(0);
       program_start(image);
       two_bundle_constant(image, 0, 32'h0040_0000, 13, 0);
@@ -218,7 +224,7 @@
       end
 
       // Slots 2 and 3, started at a higher bundle
-      $display("[%0t] latency: ALU, load, GETP and IN results of slots 2 and 3", $time);
+      begin_case("latency: ALU, load, GETP and IN results of slots 2 and 3");
       image = new(256);
       program_start(image);
       first = experiments.size();
@@ -243,7 +249,7 @@
       check_experiments(first);
 
       // SETB and SETL with a step field, and a base that leaves the address outside the region
-      $display("[%0t] latency: pointer writes that must not move the address", $time);
+      begin_case("latency: pointer writes that must not move the address");
       image = new(0);
       program_start(image);
       begin
@@ -302,7 +308,7 @@
       fill_memory(MEM_Y, 0, 16);
 
       // Dead writes and writes past the file do not take a port
-      $display("[%0t] conflicts: three live writes and a dead one", $time);
+      begin_case("conflicts: three live writes and a dead one");
       image = new(0);
       program_start(image);
       void'(image.put(movi(1, 11), movi(2, 12), movi(3, 13), movi(4, 14, 1)));
@@ -316,7 +322,7 @@
       expect_words("dead writes", wanted);
 
       // Port limit and the same-entry rule
-      $display("[%0t] conflicts: four live writes and writes to one entry", $time);
+      begin_case("conflicts: four live writes and writes to one entry");
       image = new(0);
       program_start(image);
       void'(image.put(movi(4, 99)));
@@ -346,7 +352,7 @@
       check_status("after CLEAR");
 
       // A 4-cycle and a 1-cycle result completing in one slot
-      $display("[%0t] conflicts: collisions in every slot", $time);
+      begin_case("conflicts: collisions in every slot");
       image = new(128);
       program_start(image);
       set_pointer(image, 2, 0, 0, 0, 3);
@@ -497,7 +503,7 @@
       vectors.push_back(vec(OP_SLTUI, 32'hffffffff, 0, 0));
 
       // Directed ALU vectors, rotating over the four slots
-      $display("[%0t] alu: %0d directed vectors", $time, vectors.size());
+      begin_case($sformatf("alu: %0d directed vectors", vectors.size()));
       image = new(0);
       program_start(image);
       foreach (vectors[i]) begin
@@ -533,7 +539,7 @@
       expect_words("directed ALU vectors", wanted);
 
       // Directed MAC sequences in both MAC slots
-      $display("[%0t] alu: rounding, saturation and back-to-back accumulation", $time);
+      begin_case("alu: rounding, saturation and back-to-back accumulation");
       wanted.delete();
       image = new(0);
       program_start(image);
@@ -592,10 +598,11 @@
       clear_sticky_bits();
 
       // Random programs against the model
-      $display("[%0t] alu: random programs", $time);
+      begin_case("alu: random programs");
       fill_memory(MEM_X, 0, 1024);
       fill_memory(MEM_Y, 0, 1024);
       for (int n = 0; n < 3; n++) begin
+        begin_case($sformatf("alu: random program %0d", n));
         image = new(n * 160);
         program_start(image);
         for (int s = 2; s < 4; s++)
@@ -613,7 +620,6 @@
         repeat (6) source_words.push_back({chance(50), rand32()});
         sink_percent = 60;
         source_percent = 50;
-        $display("[%0t] alu: random program %0d", $time, n);
         run_and_halt(n * 160);
         sink_percent = 100;
         source_percent = 100;
@@ -642,15 +648,39 @@
 
     // Branches, delay slots, cancellation and halt
 
+    // Wait cases. A sample offered draw cycles after the first output word can be read one cycle later,
+    // and the wait bundle first issues start = wait_at - first - 1 cycles after that word, first being
+    // the bundle that the run starts at. A wait of four bundles a pass then counts
+    // (draw - start + 4) / 4 + 1 passes, and a one-bundle loop draw - start + 5, with the three passes
+    // behind the taken one. Each threshold is the count at the lowest draw less 2 passes, and stays above
+    // the count of a loop that does not wait (1 and 4). A read point that sees the first word late
+    // only raises the counts.
+    localparam int WAIT_LOWEST_DRAW = 24;
+    localparam int WAIT_HIGHEST_DRAW = 104;
+    localparam int WAIT_MARGIN = 2;
+
+    // Offer an input word in the given cycle after the program's first output word. That word fixes
+    // the issue cycle, so the offer does not move with the ring's phase as a wait from the ring write would.
+    task offer_after_start(int cycles, bit [32:0] word);
+      int start;
+      start = last_rise;
+      if (trace.size() > start + cycles) fail($sformatf("input word due %0d cycles after the start, already passed", cycles));
+      while (trace.size() < start + cycles) begin
+        @(posedge core_clk);
+        #(DRIVE + 0.5);
+      end
+      source_words.push_back(word);
+    endtask
+
     task test_branch();
       program_image image;
       bit [31:0] wanted[$];
-      int target, halt_pc, wait_at, exit_at;
+      int target, halt_pc, wait_at, exit_at, draw, start, threshold;
 
       fill_memory(MEM_X, 0, 16);
 
       // Delay slots and register conditions
-      $display("[%0t] branch: delay slots and register conditions", $time);
+      begin_case("branch: delay slots and register conditions");
       image = new(0);
       program_start(image);
       void'(image.put(movi(1, 32'h101), movi(2, 32'h102), movi(3, 32'h103)));
@@ -726,7 +756,7 @@
       expect_equal("PC after the halt", model.last_pc, halt_pc);
 
       // Operations in the three bundles behind a halt complete, and the next run sees their results
-      $display("[%0t] branch: results of operations issued behind a halt", $time);
+      begin_case("branch: results of operations issued behind a halt");
       image = new(440);
       program_start(image);
       set_pointer(image, 2, 0, 0, 0, 7);
@@ -750,7 +780,7 @@
       expect_words("results of the bundles behind a halt", wanted);
 
       // Stream conditions
-      $display("[%0t] branch: stream conditions", $time);
+      begin_case("branch: stream conditions");
       image = new(300);
       program_start(image);
       void'(image.put(movi(1, 32'h301), movi(2, 32'h302), movi(3, 32'h303)));
@@ -794,7 +824,7 @@
       clear_sticky_bits();
 
       // Branch to itself while waiting: its delay slots run each pass, the bundle after them once
-      $display("[%0t] branch: branch to itself waiting for a sample", $time);
+      begin_case("branch: branch to itself waiting for a sample");
       image = new(400);
       program_start(image);
       image.fill(1);
@@ -812,29 +842,29 @@
       program_end(image);
       load_program(image);
       mark_output();
-      fork
-        run_program(400);
-        begin
-          core_cycles(rand_range(60, 140));
-          source_words.push_back({1'b0, 32'h5eed});
-        end
-      join
+      start = wait_at - 400 - 1;
+      threshold = (WAIT_LOWEST_DRAW - start + 4) / 4 + 1 - WAIT_MARGIN;
+      draw = rand_range(WAIT_LOWEST_DRAW, WAIT_HIGHEST_DRAW);
+      run_program(400);
+      offer_after_start(draw, {1'b0, 32'h5eed});
       wait_halted();
       drain_output();
       begin
         stream_words_t words;
         words = outputs_since_mark();
+        $display("[%0t] note: wait loop draw %0d count %0d threshold %0d", $time, draw, words.size() == 7 ? int'(words[0][31:0]) : -1,
+                 threshold);
         if (words.size() == 7) begin
           expect_equal("wait loop: exit bundle issued once", words[4][31:0], 1);
           expect_equal("wait loop: bundle after the exit never issued", words[5][31:0], 0);
           expect_equal("wait loop: the sample", words[6][31:0], 32'h5eed);
           expect_equal("wait loop: waits and delay slots agree", words[1][31:0], words[0][31:0]);
-          if (words[0][31:0] < 2) fail("wait loop: the program did not wait");
+          if (words[0][31:0] < threshold) fail("wait loop: the program did not wait");
         end else fail($sformatf("wait loop: %0d words", words.size()));
       end
 
       // One-bundle loop around a branch that waits for a sample: the target issues once
-      $display("[%0t] branch: one-bundle loop waiting for a sample", $time);
+      begin_case("branch: one-bundle loop waiting for a sample");
       image = new(300);
       program_start(image);
       wait_at = image.here + 4;
@@ -851,23 +881,23 @@
       program_end(image);
       load_program(image);
       mark_output();
-      fork
-        run_program(300);
-        begin
-          core_cycles(rand_range(60, 140));
-          source_words.push_back({1'b1, 32'h5eee});
-        end
-      join
+      start = wait_at - 300 - 1;
+      threshold = WAIT_LOWEST_DRAW - start + 5 - WAIT_MARGIN;
+      draw = rand_range(WAIT_LOWEST_DRAW, WAIT_HIGHEST_DRAW);
+      run_program(300);
+      offer_after_start(draw, {1'b1, 32'h5eee});
       wait_halted();
       drain_output();
       begin
         stream_words_t words;
         words = outputs_since_mark();
+        $display("[%0t] note: loop wait draw %0d count %0d threshold %0d", $time, draw, words.size() == 4 ? int'(words[0][31:0]) : -1,
+                 threshold);
         if (words.size() == 4) begin
           expect_equal("loop wait: the target issued once", words[1][31:0], 1);
           expect_equal("loop wait: the bundle after the target issued once", words[2][31:0], 1);
           expect_equal("loop wait: the sample", words[3][31:0], 32'h5eee);
-          if (words[0][31:0] < 20) fail("loop wait: the program did not wait");
+          if (words[0][31:0] < threshold) fail("loop wait: the program did not wait");
         end else fail($sformatf("loop wait: %0d words", words.size()));
       end
     endtask
@@ -904,7 +934,7 @@
 
       big = 65535;
 
-      $display("[%0t] loops: shortest loops, counts 0, 1, 3 and 2047, counts from a register", $time);
+      begin_case("loops: shortest loops, counts 0, 1, 3 and 2047, counts from a register");
       image = new(0);
       program_start(image);
       void'(image.put(movi(1, 0), movi(2, 32'h10005), movi(3, 0)));
@@ -941,7 +971,7 @@
       end
 
       // Largest count from a register
-      $display("[%0t] loops: count %0d from a register", $time, big);
+      begin_case($sformatf("loops: count %0d from a register", big));
       image = new(100);
       program_start(image);
       void'(image.put(movi(1, 0), movi(2, big), movi(3, 0)));
@@ -955,7 +985,7 @@
       expect_words("largest loop count", wanted);
 
       // Nested loops that end on one bundle
-      $display("[%0t] loops: nested loops ending together", $time);
+      begin_case("loops: nested loops ending together");
       image = new(200);
       program_start(image);
       void'(image.put(movi(1, 0), movi(2, 0), movi(3, 0)));
@@ -984,7 +1014,7 @@
       end
 
       // Branches in the last bundles of a loop body, inside and outside it
-      $display("[%0t] loops: branches near the loop end", $time);
+      begin_case("loops: branches near the loop end");
       for (int at = 0; at < 4; at++)
         for (int outside = 0; outside < 2; outside++) begin
           int start, out_target;
@@ -1026,7 +1056,7 @@
         end
 
       // A loop operation replaces its level while that level runs
-      $display("[%0t] loops: replacing an active level", $time);
+      begin_case("loops: replacing an active level");
       image = new(400);
       program_start(image);
       void'(image.put(movi(1, 0)));
@@ -1075,7 +1105,7 @@
       program_image image;
 
       axi_idle_noise = 1;
-      $display("[%0t] axi: INCR bursts to IMEM, X and Y", $time);
+      begin_case("axi: INCR bursts to IMEM, X and Y");
       fill_memory(MEM_X, 0, 2048);
       fill_memory(MEM_Y, 0, 2048);
       fill_memory(MEM_IMEM, 0, 2048);
@@ -1083,7 +1113,7 @@
       read_check(16'h2000, 2048);
       read_check(16'h4000, 2048);
 
-      $display("[%0t] axi: FIXED, WRAP and narrow bursts", $time);
+      begin_case("axi: FIXED, WRAP and narrow bursts");
       words = '{32'h11111111, 32'h22222222, 32'h33333333, 32'h44444444};
       b = write_burst(16'h2100, words, BURST_FIXED);
       axi_run(b);
@@ -1114,7 +1144,7 @@
           read_check(16'h2000 * mem + 16'h0140, 4);
         end
 
-      $display("[%0t] axi: DECERR and SLVERR", $time);
+      begin_case("axi: DECERR and SLVERR");
       words = '{1, 2, 3, 4};
       b = write_burst(16'h6000, words);
       axi_run(b);
@@ -1149,7 +1179,7 @@
       read_check(16'h2300, 4);
 
       // Write beats are counted from AWLEN, whatever WLAST says
-      $display("[%0t] axi: write bursts with a wrong WLAST", $time);
+      begin_case("axi: write bursts with a wrong WLAST");
       for (int kind = 0; kind < 2; kind++) begin
         words = '{rand32(), rand32(), rand32(), rand32()};
         b = write_burst(16'h2500 + 16 * kind, words);
@@ -1158,7 +1188,7 @@
         read_check(16'h2500 + 16 * kind, 4);
       end
 
-      $display("[%0t] axi: write and read bursts waiting together", $time);
+      begin_case("axi: write and read bursts waiting together");
       for (int i = 0; i < 3; i++) begin
         axi_burst both[4];
         for (int n = 0; n < 2; n++) begin
@@ -1180,7 +1210,7 @@
         end
       end
 
-      $display("[%0t] axi: random bursts with back-pressure", $time);
+      begin_case("axi: random bursts with back-pressure");
       axi_valid_percent = 60;
       axi_ready_percent = 60;
       for (int i = 0; i < 40; i++) begin
@@ -1193,7 +1223,7 @@
       read_check(16'h4000, 2048);
 
       // The core and AXI on one data word: either order, each access whole
-      $display("[%0t] axi: the core and AXI storing to one word", $time);
+      begin_case("axi: the core and AXI storing to one word");
       image = new(0);
       program_start(image);
       set_pointer(image, 2, 0, 100, 1, 100);
@@ -1214,7 +1244,7 @@
       read_check(16'h2000 + 4 * 99, 3);
 
       // IMEM while the core runs
-      $display("[%0t] axi: SLVERR for IMEM while the core runs", $time);
+      begin_case("axi: SLVERR for IMEM while the core runs");
       image = new(0);
       program_start(image);
       void'(image.put(movi(1, 0), movi(2, 2000)));
@@ -1247,7 +1277,7 @@
         int hold;
         bit [7:0] status[4];
         hold = at == 0 ? 0 : (at == 1 ? 8 : 15);
-        $display("[%0t] axi: run requested at beat %0d of an IMEM burst", $time, hold);
+        begin_case($sformatf("axi: run requested at beat %0d of an IMEM burst", hold));
         for (int version = 0; version < 2; version++) begin
           image = new(64);
           program_start(image);
@@ -1311,7 +1341,7 @@
       stream_words_t words;
 
       // Empty input and full output
-      $display("[%0t] streams: IN on an empty FIFO and OUT on a full one", $time);
+      begin_case("streams: IN on an empty FIFO and OUT on a full one");
       image = new(0);
       program_start(image);
       void'(image.put(movi(1, 32'h1234), 0, 0, in_word(2)));
@@ -1331,7 +1361,7 @@
       check_status("after CLEAR");
 
       // Back-pressure on both streams
-      $display("[%0t] streams: back-pressure on both streams", $time);
+      begin_case("streams: back-pressure on both streams");
       image = new(0);
       program_start(image);
       void'(image.put(movi(1, 0), movi(2, 40)));
@@ -1360,7 +1390,7 @@
       // Stereo input aligned on tlast from several start phases
       for (int phase = 0; phase < 4; phase++) begin
         int frames, first_frame;
-        $display("[%0t] streams: stereo alignment, start phase %0d", $time, phase);
+        begin_case($sformatf("streams: stereo alignment, start phase %0d", phase));
         image = new(100);
         program_start(image);
         void'(image.put(movi(1, 0), movi(2, 6), movi(6, -2)));
@@ -1482,7 +1512,7 @@
         load_program(filler);
       end
 
-      $display("[%0t] ring: status after reset", $time);
+      begin_case("ring: status after reset");
       @(negedge ring_clk);
       expect_equal("ring_dout after reset", ring_dout, 0);
       check_status("after reset");
@@ -1490,7 +1520,7 @@
       load_program(marker_program(40, 32'h0b));
       load_program(marker_program(80, 32'h0c));
 
-      $display("[%0t] ring: capture, shift and update in one cycle", $time);
+      begin_case("ring: capture, shift and update in one cycle");
       run_and_halt(0);
       mark_output();
       for (int i = 3; i >= 0; i--) ring_tick(i == 0 ? 8'h01 : (i == 1 ? 8'd40 : 8'h00), 1, 0, 0, dout);
@@ -1519,7 +1549,7 @@
       drain_output();
       expect_single("program started by the combined cycle", 32'h0b);
 
-      $display("[%0t] ring: two updates with core_clk stopped", $time);
+      begin_case("ring: two updates with core_clk stopped");
       @(negedge core_clk);
       core_stopped = 1;
       ring_write(0, 0, 0);
@@ -1533,7 +1563,7 @@
       drain_output();
       expect_single("run after two updates with the clock stopped", 32'h0c);
 
-      $display("[%0t] ring: three updates with core_clk stopped, the last one wins", $time);
+      begin_case("ring: three updates with core_clk stopped, the last one wins");
       @(negedge core_clk);
       core_stopped = 1;
       ring_write(0, 1, 0);
@@ -1549,7 +1579,7 @@
       expect_single("run after three updates with the clock stopped", 32'h0a);
 
       // The merged word is the one written, whatever the chain holds when it leaves
-      $display("[%0t] ring: an update behind a word in transit, then the chain shifted", $time);
+      begin_case("ring: an update behind a word in transit, then the chain shifted");
       image = new(160);
       program_start(image);
       void'(image.put(0, 0, 0, in_word(0, 1)));
@@ -1568,7 +1598,7 @@
       check_status("after a word with CLEAR = 0 waited behind another, then CLEAR bits were shifted in");
       clear_sticky_bits();
 
-      $display("[%0t] ring: updates with a slow core_clk", $time);
+      begin_case("ring: updates with a slow core_clk");
       @(negedge core_clk);
       core_period = 97.3;
       ring_write(0, 1, 0);
@@ -1586,7 +1616,7 @@
       if ($value$plusargs("period_ns=%f", core_period)) ;
       core_cycles(4);
 
-      $display("[%0t] ring: RUN = 0 halts a running core", $time);
+      begin_case("ring: RUN = 0 halts a running core");
       load_program(long_program(120, 3000));
       mark_output();
       run_program(120);
@@ -1607,8 +1637,8 @@
 
       // Ring reset next to a core_clk edge, after an odd and an even number of words
       for (int n = 0; n < 4; n++) begin
-        $display("[%0t] ring: ring reset %s a core_clk edge after %s number of words", $time,
-                 n % 2 ? "just after" : "just before", n < 2 ? "an odd" : "an even");
+        begin_case($sformatf("ring: ring reset %s a core_clk edge after %s number of words",
+                             n % 2 ? "just after" : "just before", n < 2 ? "an odd" : "an even"));
         load_program(long_program(120, 200));
         if ((ring_updates % 2 == 1) == (n < 2)) begin
           ring_write(0, 0, 0);
@@ -1635,6 +1665,16 @@
           expect_equal("counter words of a run that a ring reset must not disturb", words.size(), 201);
         end
       end
+
+      // Between them the two start bundles set every bit of START. A bit that START loses or gains
+      // moves the start onto a halt of the filler or into the middle of a program.
+      begin_case("ring: runs at bundles 335 and 432, which set every bit of START");
+      load_program(marker_program(335, 32'h0d));
+      load_program(marker_program(432, 32'h0e));
+      run_and_halt(335);
+      expect_single("run at bundle 335", 32'h0d);
+      run_and_halt(432);
+      expect_single("run at bundle 432", 32'h0e);
     endtask
 
     // Resets
@@ -1678,7 +1718,7 @@
       load_program(marker_program(100, 32'h77));
 
       // Core reset in mid-traffic, with a distinctive chain
-      $display("[%0t] reset_core: core reset during streams, AXI and a run", $time);
+      begin_case("reset_core: core reset during streams, AXI and a run");
       for (int i = 0; i < 60; i++) source_words.push_back({1'b0, rand32()});
       source_percent = 70;
       sink_percent = 70;
@@ -1709,7 +1749,7 @@
 
       // Core reset in each core cycle after a ring update
       for (int k = 0; k < 14; k++) begin
-        $display("[%0t] reset_core: core reset %0d cycles after a ring update", $time, k);
+        begin_case($sformatf("reset_core: core reset %0d cycles after a ring update", k));
         update_maybe = 1;
         mark_output();
         ring_write(1, 0, 100);
@@ -1724,7 +1764,7 @@
       end
 
       // An update written while the core is in reset is not sent
-      $display("[%0t] reset_core: an update during a core reset", $time);
+      begin_case("reset_core: an update during a core reset");
       fork
         core_reset_pulse(60);
         begin
@@ -1736,7 +1776,7 @@
 
       // Core reset in each ring cycle of a status transfer
       for (int k = 0; k < 10; k++) begin
-        $display("[%0t] reset_core: core reset %0d core cycles after a capture", $time, k);
+        begin_case($sformatf("reset_core: core reset %0d core cycles after a capture", k));
         load_program(marker_program(100, 32'h80 + k));
         run_and_halt(100);
         ring_tick(0, 0, 1, 0, dout);
@@ -1750,7 +1790,7 @@
 
       // Odd and even numbers of updates, then a core reset
       for (int n = 1; n <= 3; n++) begin
-        $display("[%0t] reset_core: core reset after %0d updates", $time, n);
+        begin_case($sformatf("reset_core: core reset after %0d updates", n));
         load_program(long_program(0, 3000));
         run_program(0);
         for (int u = 1; u < n; u++) ring_write(1, 0, 0);
@@ -1785,7 +1825,7 @@
         stream_words_t words;
         axi_burst b, c;
         int fall, last;
-        $display("[%0t] reset_core: last bundles issued before a core reset, round %0d", $time, round);
+        begin_case($sformatf("reset_core: last bundles issued before a core reset, round %0d", round));
         mark_output();
         run_program(300);
         core_cycles(rand_range(20, 300));
@@ -1808,7 +1848,7 @@
       end
 
       // Core reset at random phases around memory writes, then every word checked
-      $display("[%0t] reset_core: core resets around memory writes", $time);
+      begin_case("reset_core: core resets around memory writes");
       image = new(200);
       program_start(image);
       set_pointer(image, 2, 0, 0, 1024, 0);
@@ -1845,7 +1885,7 @@
         core_cycles(8);
         model_sync();
       end
-      $display("[%0t] reset_core: reading every memory word", $time);
+      begin_case("reset_core: reading every memory word");
       read_check(16'h0000, 2048);
       read_check(16'h2000, 2048);
       read_check(16'h4000, 2048);
@@ -1859,7 +1899,7 @@
       load_program(marker_program(100, 32'h55));
 
       // Ring reset in mid-traffic, while a word is shifted in
-      $display("[%0t] reset_ring: ring reset while shifting, the core runs on", $time);
+      begin_case("reset_ring: ring reset while shifting, the core runs on");
       for (int i = 0; i < 600; i++) source_words.push_back({1'b0, rand32()});
       source_percent = 80;
       sink_percent = 80;
@@ -1898,7 +1938,7 @@
 
       // Ring reset in each ring cycle after an update
       for (int k = 0; k < 6; k++) begin
-        $display("[%0t] reset_ring: ring reset %0d ring cycles after an update", $time, k);
+        begin_case($sformatf("reset_ring: ring reset %0d ring cycles after an update", k));
         mark_output();
         update_maybe = 1;
         ring_write(1, 0, 100);
@@ -1919,7 +1959,7 @@
 
       // Ring reset in each ring cycle of a status transfer
       for (int k = 0; k < 6; k++) begin
-        $display("[%0t] reset_ring: ring reset %0d ring cycles after a capture", $time, k);
+        begin_case($sformatf("reset_ring: ring reset %0d ring cycles after a capture", k));
         ring_tick(0, 0, 1, 0, dout);
         if (k > 0) ring_idle(k);
         ring_reset_pulse(3);
@@ -1929,7 +1969,7 @@
 
       // Odd and even numbers of updates, then a ring reset: the core runs on
       for (int n = 1; n <= 4; n++) begin
-        $display("[%0t] reset_ring: ring reset after %0d updates", $time, n);
+        begin_case($sformatf("reset_ring: ring reset after %0d updates", n));
         load_program(long_program(0, 300));
         mark_output();
         run_program(0);
@@ -1947,7 +1987,7 @@
 
       // In scan mode the ring reset clears the core end of the link straight from the port, even with
       // core_clk stopped. One word is sent first, so that a core end left set would deliver it again.
-      $display("[%0t] reset_ring: ring reset in scan mode with core_clk stopped", $time);
+      begin_case("reset_ring: ring reset in scan mode with core_clk stopped");
       ring_reset_pulse(3);
       run_and_halt(100);
       expect_single("run before the scan-mode ring reset", 32'h55);
@@ -1979,8 +2019,8 @@
       for (int round = 0; round < 6; round++) begin
         int mode;
         mode = round % 3;
-        $display("[%0t] reset_both: round %0d, %s at minimum length", $time, round,
-                 mode == 0 ? "both resets" : (mode == 1 ? "core reset alone" : "ring reset alone"));
+        begin_case($sformatf("reset_both: round %0d, %s at minimum length", round,
+                             mode == 0 ? "both resets" : (mode == 1 ? "core reset alone" : "ring reset alone")));
 
         // Random activity: a random program, AXI traffic, streams and a shift in progress
         image = new(0);
@@ -2124,7 +2164,7 @@
         program_image image;
         bit [31:0] coefficients[$];
         int first_word;
-        $display("[%0t] workload: %0d taps, %0d passes", $time, taps[t], passes);
+        begin_case($sformatf("workload: %0d taps, %0d passes", taps[t], passes));
         fill_memory(MEM_X, x_base, taps[t] + 7, 0, 0);
         coefficients.push_back(0);
         for (int k = 0; k < taps[t]; k++) coefficients.push_back(rand_range(-32'sh200000, 32'sh1fffff));
