@@ -1024,14 +1024,36 @@ inside the skew can at most set ``status_strobe_q`` until its own clear
 arrives, and that clear holds it at 0 for the rest of the reset. No
 assertion of the link reset therefore loads a word.
 
-The clears take time to arrive. A word whose strobe is already set is held
-back only if ``core_rst_n`` falls early enough for the cleared strobe to
-reach the load enable of ``ring_status_q`` before the next ``ring_clk``
-edge: 4.0 ns before that edge at the ports at the slow corner, and 1.6 ns at
-the fast corner (the reset-load reports of the SDF views, in the record of
-the simulation with delays). A reset that falls later lets that edge load
-the word, which the core sent whole before its reset. In the table below, a
-reset asserted before an edge means one that falls at least this long
+The clears take time to arrive, and a word whose strobe is already set when
+``core_rst_n`` falls is held back only if the cleared strobe reaches the
+data pins of ``ring_status_q`` before the next ``ring_clk`` edge. From the
+core side's clear on, ``status_hold_q`` also reloads the core's status at
+every ``core_clk`` edge. What that ring edge leaves in ``ring_status_q``
+therefore depends on how long before it ``core_rst_n`` falls at the ports
+(the lead):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lead before the ``ring_clk`` edge
+     - ``ring_status_q`` after the edge, until the first word after the release
+   * - 4.5 ns or more
+     - the last word loaded before the reset
+   * - less than 0.85 ns
+     - the word in flight, whole
+   * - from 0.85 ns to 4.5 ns
+     - not defined. Each bit can keep the last word's value, take the word in flight's, or, where a ``core_clk`` edge falls inside the lead, take the core's status at that edge, and a bit whose enable changes at the edge can settle to either value
+
+The 4.5 ns is set by the path from ``core_rst_n`` through the ring side's
+link reset synchronizer, ``status_strobe_q`` and its inverters to the data
+pin of ``ring_status_q[14]``, 4.452 ns at the slow corner with sign-off's
+derate and uncertainty. The 0.85 ns is the earliest such arrival, at the
+fast corner with the same margins. Both hold at every corner. The record of
+the simulation with delays gives the paths and a sweep of the lead at both
+corners. To keep the last word through a core reset, assert ``core_rst_n``
+at any time except the last 4.5 ns before a ``ring_clk`` rising edge, for
+example from logic clocked on the falling edge of ``ring_clk``. In the table
+below, a reset asserted before an edge means one that falls at least 4.5 ns
 before it.
 
 .. list-table::

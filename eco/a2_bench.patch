@@ -120,7 +120,7 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
        check_status("after the merged clears");
 --- /dev/null
 +++ b/tb/exu_tb_a2_tests.svh
-@@ -0,0 +1,250 @@
+@@ -0,0 +1,328 @@
 +// Revision A2 tests of the exu testbench
 +
 +    // Ring edges, counted from a reset port that rises 1 ns after a rising edge of ring_clk
@@ -188,6 +188,10 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
 +    int place_edge[11] = '{0, 2, 3, 4, 5, 6, 7, 7, 7, 8, 9};
 +    int place_offset[11] = '{11, 1, 1, 1, 1, 1, -1, 1, 30, 1, 1};
 +
++    // Lead of core_rst_n before a ring_clk edge at the ports that keeps the last status word, from the
++    // interface's Resets in revision A2. A shorter lead, down to 0.85 ns, leaves the edge's load undefined.
++    localparam real STATUS_RESET_LEAD_NS = 4.5;
++
 +    function string place_text(int place);
 +      case (place)
 +        0: return "before the toggle";
@@ -204,6 +208,20 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
 +        default: return "during a run";
 +      endcase
 +    endfunction
++
++    // Inside the undefined band each bit keeps the last word's value or takes that of the word in
++    // flight, which with the core halted is the reset status, known in C0, C2[7:1] and C3
++    task expect_last_or_flight(string what, bit [7:0] held[4], bit [7:0] old[4]);
++      bit [31:0] known, flight, word, last;
++      known = 32'hfffe_00ff;
++      flight = 32'h0000_0001;
++      word = status_word(held);
++      last = status_word(old);
++      checks++;
++      if (((word ^ last) & (word ^ flight) & known) != 0)
++        fail($sformatf("%s: 0x%0h has bits of neither the last word 0x%0h nor the word in flight", what, word, last));
++      $display("[%0t] note: %s: 0x%0h, last word 0x%0h", $time, what, word, last);
++    endtask
 +
 +    // Core reset A, then core reset B at edge n after A's release. The ring must keep the last
 +    // word loaded before B through B and until edge RING_STATUS_FIRST_EDGE after B's release.
@@ -236,8 +254,10 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
 +      -> ports_written;
 +      ring_read(held);
 +      if (running) expect_equal({where, ": HALTED during the reset"}, held[0][0], 0);
-+      else if (n < RING_STATUS_FIRST_EDGE || (n == RING_STATUS_FIRST_EDGE && offset < 0))
++      else if (n < RING_STATUS_FIRST_EDGE || (n == RING_STATUS_FIRST_EDGE && -offset >= STATUS_RESET_LEAD_NS))
 +        expect_equal({where, ": status during the reset, the word from before the first reset"}, status_word(held), status_word(old));
++      else if (n == RING_STATUS_FIRST_EDGE && offset < 0)
++        expect_last_or_flight({where, ": status during the reset, inside the lead band"}, held, old);
 +      else expect_reset_status({where, ": status during the reset, the first word after the first reset"}, held);
 +      ring_idle(2);
 +      ring_read(status);
@@ -311,6 +331,57 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
 +      model_sync();
 +    endtask
 +
++    // Ring reset A while the core runs, then core reset B at a lead before the edge that loads the
++    // running core's first word after A. A lead of STATUS_RESET_LEAD_NS or more keeps the 0 of the ring
++    // reset, a shorter one leaves the status undefined until the first word after B, and a reset
++    // after the edge keeps the running core's word that it loaded.
++    task late_reset_trial(real lead);
++      bit [7:0] held[4], status[4];
++      string where;
++      where = $sformatf("core reset %0g ns %s the edge that loads a running core's word", lead < 0 ? -lead : lead,
++                        lead < 0 ? "after" : "before");
++      begin_case($sformatf("a2_status: %s", where));
++      mark_output();
++      run_program(200);
++
++      // Ring reset A
++      @(negedge ring_clk);
++      ring_rst_n = 0;
++      -> ports_written;
++      chain = '{0, 0, 0, 0};
++      repeat (3) @(posedge ring_clk);
++      mark_rise();
++      ring_rst_n = 1;
++      -> ports_written;
++
++      // Core reset B
++      wait_until(ring_edge(RING_STATUS_FIRST_EDGE) - lead, where);
++      core_rst_n = 0;
++      -> ports_written;
++      ring_read(held);
++      if (lead >= STATUS_RESET_LEAD_NS)
++        expect_equal({where, ": status during the reset, the 0 of the ring reset"}, status_word(held), 0);
++      else if (lead < 0) begin
++        expect_equal({where, ": HALTED of the loaded word during the reset"}, held[0][0], 0);
++        if (status_word(held) == 0) fail({where, ": the edge loaded no word of the running core"});
++      end else $display("[%0t] note: %s: status during the reset 0x%0h, undefined by the interface", $time, where,
++                        status_word(held));
++      ring_idle(2);
++      ring_read(status);
++      expect_equal({where, ": status late in the reset"}, status_word(status), status_word(held));
++
++      // Release, and the first word after it
++      mark_rise();
++      core_rst_n = 1;
++      -> ports_written;
++      imem_running = 0;
++      read_at(1, status);
++      expect_equal({where, ": status in the first ring cycle after the release"}, status_word(status), status_word(held));
++      read_at(RING_STATUS_FIRST_EDGE + 1, status);
++      expect_reset_status({where, ": first word after the release"}, status);
++      model_sync();
++    endtask
++
 +    // Both resets together, one port released two ring cycles after the other
 +    task both_status_trial(bit ring_last, int last);
 +      bit [7:0] status[4];
@@ -366,6 +437,13 @@ Revision A2 testbench: status one ring cycle later, and the status resets of the
 +        ring_status_trial(-1, RING_STATUS_FIRST_EDGE + 1 + i / 2, i % 2 ? 1 : -1,
 +                          RING_STATUS_FIRST_EDGE + (i / 2) % 2, old, 1);
 +      end
++
++      // A core reset at the interface's lead, inside the band at the slow and the fast corner, and
++      // after the edge, with a running core's word in flight
++      late_reset_trial(STATUS_RESET_LEAD_NS);
++      late_reset_trial(3.5);
++      late_reset_trial(1.3);
++      late_reset_trial(-1.0);
 +
 +      // Both resets, with either port released last
 +      for (int i = 0; i < 4; i++) both_status_trial(i / 2, RING_STATUS_FIRST_EDGE + i % 2);
