@@ -306,4 +306,6 @@ include tools/tools.mk
 include tools/gls.mk
 include checks/skew_window.mk
 include gls/gls.mk
+include gls/reset_window.mk
 include flow/tieoffs.mk
+include checks/bench_matrix.mk
