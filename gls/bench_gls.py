@@ -13,7 +13,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PERIOD_NS = "8.138"
-HARNESS_TOPS = ("exu_gls_exempt", "exu_gls_resets", "exu_gls_x_monitor")
+HARNESS_TOPS = ("exu_gls_exempt", "exu_gls_resets", "exu_gls_x_monitor", "exu_gls_crossings")
 
 
 def say(text):
@@ -71,8 +71,18 @@ def matches_miss(out, name, miss):
     key, pattern = miss
     judged = json.loads((out / name / "judge.json").read_text())
     errors = [line for line in (out / name / "sim.log").read_text(errors="replace").splitlines() if "ERROR:" in line]
-    return (judged["failures"] == ["bench verdict FAIL, not PASS"] and errors
-            and all(pattern.match(line) for line in errors))
+    if judged["failures"] == ["bench verdict FAIL, not PASS"]:
+        return bool(errors) and all(pattern.match(line) for line in errors)
+
+    # A run whose bench passed and that only the judge failed must match in
+    # every one of the judge's failures
+    return (not errors and bool(judged["failures"]) and "bench verdict FAIL, not PASS" not in judged["failures"]
+            and all(pattern.match(line) for line in judged["failures"]))
+
+
+def plusarg(words, key):
+    values = [word.split("=", 1)[1] for word in words if word.startswith(f"+{key}=")]
+    return values[-1] if values else None
 
 
 def entries(design_file):
@@ -81,14 +91,25 @@ def entries(design_file):
     runs = []
     for entry in bench["plusargs"]:
         words = shlex.split(entry)
-        name = next(word.split("=", 1)[1] for word in words if word.startswith("+test="))
-        runs.append((name, words))
+        runs.append({"name": plusarg(words, "test"), "entry": plusarg(words, "test"), "words": words,
+                     "seed": int(plusarg(words, "seed")), "then_seed": plusarg(words, "then_seed"), "extra": False})
     return bench, runs
+
+
+def reseeded(run, offset):
+    """The entry at its own seed plus an offset, and the test it chains at its then_seed plus the same"""
+    seed = run["seed"] + offset
+    then_seed = int(run["then_seed"] or run["seed"]) + offset
+    words = [word for word in run["words"] if not word.startswith(("+seed=", "+then_seed="))]
+    words += [f"+seed={seed}", f"+then_seed={then_seed}"]
+    return {"name": f"{run['entry']}-seed{seed}", "entry": run["entry"], "words": words, "seed": seed,
+            "then_seed": str(then_seed), "extra": True}
 
 
 def run_entry(options, out, bench, name, words, drive):
     folder = out / name
-    harness = [str(out / "exempt_harness.sv"), str(out / "tables/resets_monitor.sv"), "gls/x_monitor.sv"]
+    harness = [str(out / "exempt_harness.sv"), str(out / "tables/resets_monitor.sv"), "gls/x_monitor.sv",
+               "gls/crossing_monitor.sv"]
     command = shlex.split(options.simulate) + [
         "--netlist", options.netlist, "--sdf", options.sdf, "--corner", options.corner, "--out", str(folder),
         "--cache", str(out / "cache"), "--top", bench["top"]]
@@ -98,7 +119,7 @@ def run_entry(options, out, bench, name, words, drive):
         command += ["--source", source]
     for folder_name in bench["inc"]:
         command += ["--incdir", folder_name]
-    command += ["--plusarg", " ".join(words + [f"+period_ns={PERIOD_NS}", f"+drive_ns={drive}"])]
+    command += ["--plusarg", " ".join(words + [f"+period_ns={PERIOD_NS}", f"+drive_ns={drive}"] + options.plusarg)]
     started = time.time()
     simulated = run_logged(command, out / f"{name}.sim.log")
     judged = run_logged([sys.executable, "gls/judge.py", str(folder), "--exempt", "gls/exempt.txt",
@@ -121,6 +142,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--only", action="append", default=[], help="entries to run (default: all)")
+    parser.add_argument("--seed-offset", type=int, action="append", default=[],
+                        help="run the entries again with this added to +seed and +then_seed, in place of their own seeds")
+    parser.add_argument("--plusarg", action="append", default=[], help="further plusarg of every run")
     parser.add_argument("--drive", help="drive point in ns, in place of the one from the port budgets")
     parser.add_argument("--misses", default="gls/misses.tsv", help="entries that fail for a listed cause")
     parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
@@ -130,43 +154,58 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     drive = prepare(options, out)
     bench, runs = entries(options.design)
+    unknown = sorted(set(options.only) - {run["entry"] for run in runs})
+    if unknown:
+        fail(f"{options.design} has no entry {', '.join(unknown)}")
     if options.only:
-        runs = [run for run in runs if run[0] in options.only]
+        runs = [run for run in runs if run["entry"] in options.only]
+    if options.seed_offset:
+        runs = [reseeded(run, offset) for offset in options.seed_offset for run in runs]
     if not runs:
         fail("no bench entries to run")
-    say(f"{options.revision} at {options.corner}: {len(runs)} entries, core_clk {PERIOD_NS} ns, "
+    say(f"{options.revision} at {options.corner}: {len(runs)} runs, core_clk {PERIOD_NS} ns, "
         f"drive and read point {drive} ns, {options.jobs} at a time")
+    for run in runs:
+        if run["extra"]:
+            say(f"{run['name']}: {' '.join(run['words'])}")
 
     misses = listed_misses(options)
     failed = 0
     listed = []
     rows = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        jobs = [pool.submit(run_entry, options, out, bench, name, words, drive) for name, words in runs]
-        for job in jobs:
+        jobs = [pool.submit(run_entry, options, out, bench, run["name"], run["words"], drive) for run in runs]
+        for run, job in zip(runs, jobs):
             name, simulated, judged, seconds, verdict = job.result()
             passed = simulated == 0 and judged == 0
             result = "PASS" if passed else "FAIL"
-            if name in misses:
-                if not passed and matches_miss(out, name, misses[name]):
-                    result = f"listed miss {misses[name][0]}"
+            # A miss listed for one run holds for that run alone. A run at
+            # another seed may pass where the entry's own seed shows the
+            # entry's miss, but fails on any error other than the listed one.
+            named = run["name"] in misses
+            miss = misses.get(run["name"]) or misses.get(run["entry"])
+            if miss and run["extra"] and not named and passed:
+                result = f"PASS, listed miss {miss[0]} not shown at this seed"
+            elif miss:
+                if not passed and matches_miss(out, name, miss):
+                    result = f"listed miss {miss[0]}"
                     listed.append(name)
                 else:
-                    result = f"FAIL, not as listed miss {misses[name][0]} says"
+                    result = f"FAIL, not as listed miss {miss[0]} says"
                     passed = False
             failed += not passed and name not in listed
-            rows.append({"entry": name, "passed": passed, "result": result, "seconds": round(seconds, 1),
-                         "verdict": verdict})
+            rows.append({"entry": run["entry"], "run": name, "seed": run["seed"], "then_seed": run["then_seed"],
+                         "passed": passed, "result": result, "seconds": round(seconds, 1), "verdict": verdict})
             say(f"{options.revision} {options.corner} {name:12s} {result} in {seconds:5.1f} s  {verdict}")
     (out / "summary.json").write_text(json.dumps({"revision": options.revision, "corner": options.corner,
                                                   "drive_ns": drive, "runs": rows}, indent=2) + "\n")
     if failed:
-        fail(f"{failed} of {len(runs)} entries of {options.revision} at {options.corner}")
+        fail(f"{failed} of {len(runs)} runs of {options.revision} at {options.corner}")
     if listed:
-        say(f"PASS, {len(runs) - len(listed)} entries of {options.revision} at {options.corner}, and "
+        say(f"PASS, {len(runs) - len(listed)} runs of {options.revision} at {options.corner}, and "
             f"{', '.join(listed)} failed as their listed misses say")
         return
-    say(f"PASS, {len(runs)} entries of {options.revision} at {options.corner}")
+    say(f"PASS, {len(runs)} runs of {options.revision} at {options.corner}")
 
 
 if __name__ == "__main__":

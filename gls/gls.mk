@@ -75,8 +75,8 @@ endef
 
 # $(1) revision, $(2) corner
 define gls_run_rules
-$(1)-gls-bench-$(2): $(1)-sdf $(GLS_DESIGN_$(1)) gls/bench_gls.py gls/points.py gls/x_monitor.sv gls/misses.tsv \
-  signoff/pending $(GLS_HARNESS)
+$(1)-gls-bench-$(2): $(1)-sdf $(GLS_DESIGN_$(1)) gls/bench_gls.py gls/points.py gls/x_monitor.sv \
+  gls/crossing_monitor.sv gls/misses.tsv signoff/pending $(GLS_HARNESS)
 	python3 gls/bench_gls.py --revision $(1) --corner $(2) --netlist $(GLS_FLOW_$(1))/final.v \
 	  --sdf $(GLS_DIR)/$(1)/sdf/exu_$(GLS_VIEW_$(2))_sim.sdf --ports $(GLS_DIR)/$(1)/sdf/exu_$(GLS_VIEW_$(2))_ports.txt \
 	  --design $(GLS_DESIGN_$(1)) --simulate "$(GLS_SIM)" --out $(GLS_DIR)/$(1)/bench_$(2) --jobs $(GLS_JOBS)
@@ -111,6 +111,51 @@ endef
 
 $(foreach revision,$(GLS_REVISIONS),$(foreach corner,slow fast,$(eval $(call gls_run_rules,$(revision),$(corner)))))
 $(foreach revision,$(GLS_REVISIONS),$(eval $(call gls_reset_rules,$(revision))))
+
+# The entries that check what crosses between the clocks run again at four
+# more seeds. Each offset is added to the entry's +seed and to its
+# +then_seed, which is set also where no test follows and the bench then
+# ignores it. A listed miss is judged as at the entry's own seed, except that
+# a run at another seed may also pass.
+#
+#   entry                    why it runs again
+#   ring, reset_core,        updates, captures and resets of either side are
+#   reset_ring, reset_both   placed against the other clock
+#   branch                   in A1 and A2 it is followed by a1_flags, which
+#                            sends clears through the ring at fixed core
+#                            cycles and reads status across resets (A0's
+#                            branch runs too, so that one list serves all)
+#
+# The other entries start each program through the ring and poll for its
+# halt. The bench aligns its model to the first output word, so the cycle in
+# which a word arrives is not checked (latency, conflicts with a1_round, alu,
+# loops, streams, workload). The axi entry holds its IMEM burst until the run
+# it asks for has arrived.
+GLS_SEED_ENTRIES := branch ring reset_core reset_ring reset_both
+GLS_SEED_OFFSETS := 100 200 300 400
+
+# $(1) revision, $(2) corner
+define gls_seed_rules
+$(1)-gls-seeds-$(2): $(1)-sdf $(GLS_DESIGN_$(1)) gls/bench_gls.py gls/points.py gls/x_monitor.sv \
+  gls/crossing_monitor.sv gls/misses.tsv signoff/pending $(GLS_HARNESS)
+	python3 gls/bench_gls.py --revision $(1) --corner $(2) --netlist $(GLS_FLOW_$(1))/final.v \
+	  --sdf $(GLS_DIR)/$(1)/sdf/exu_$(GLS_VIEW_$(2))_sim.sdf --ports $(GLS_DIR)/$(1)/sdf/exu_$(GLS_VIEW_$(2))_ports.txt \
+	  --design $(GLS_DESIGN_$(1)) --simulate "$(GLS_SIM)" --out $(GLS_DIR)/$(1)/seeds_$(2) --jobs $(GLS_JOBS) \
+	  $(addprefix --only ,$(GLS_SEED_ENTRIES)) $(addprefix --seed-offset ,$(GLS_SEED_OFFSETS))
+
+.PHONY: $(1)-gls-seeds-$(2)
+endef
+
+$(foreach revision,$(GLS_REVISIONS),$(foreach corner,slow fast,$(eval $(call gls_seed_rules,$(revision),$(corner)))))
+
+# Clock offsets at the crossings of every bench run, own seeds and others
+GLS_BENCH_FOLDERS = $(foreach revision,$(GLS_REVISIONS),$(foreach corner,slow fast,\
+  $(GLS_DIR)/$(revision)/bench_$(corner) $(GLS_DIR)/$(revision)/seeds_$(corner)))
+
+gls-crossings: gls/crossing_offsets.py
+	python3 gls/crossing_offsets.py $(GLS_BENCH_FOLDERS) --out $(GLS_DIR)/crossings.tsv
+
+.PHONY: gls-crossings
 
 # Review case R3-10 with delays: the time at which core_rst_n falls swept
 # across a ring_clk edge, slow corner. $(1) revision, $(2) its name
@@ -158,16 +203,48 @@ gls-bad-annotation: a0-sdf gls/sdf_drop.py gls/sdf_cover.py
 	    || run=$$?; \
 	  test $$cover -eq 0 -a $$run -eq 0
 
-.PHONY: gls-bad-setup gls-bad-hold gls-bad-annotation
+# An extra-seed run that the bench's watchdog stops before its test ends
+gls-bad-seeds: a0-sdf gls/bench_gls.py gls/crossing_monitor.sv $(GLS_HARNESS)
+	python3 gls/bench_gls.py --revision a0 --corner slow --netlist $(FLOW_DIR)/final.v \
+	  --sdf $(GLS_DIR)/a0/sdf/exu_slow_1p08V_125C_sim.sdf --ports $(GLS_DIR)/a0/sdf/exu_slow_1p08V_125C_ports.txt \
+	  --design $(GLS_DESIGN_a0) --simulate "$(GLS_SIM)" --out $(GLS_DIR)/bad_seeds --jobs 1 \
+	  --only ring --seed-offset 100 --plusarg +watchdog_us=40
+
+# A0's ring run at slow with one offset line cut short, and without its log
+GLS_CROSSING_SOURCE = $(GLS_DIR)/a0/bench_slow
+gls-bad-crossings-line: gls/crossing_offsets.py
+	rm -rf $(GLS_DIR)/bad_crossings_line
+	mkdir -p $(GLS_DIR)/bad_crossings_line/ring
+	cp $(GLS_CROSSING_SOURCE)/summary.json $(GLS_DIR)/bad_crossings_line/
+	sed '0,/^GLS-CROSS status /s/^\(GLS-CROSS status [0-9]*\) .*/\1/' $(GLS_CROSSING_SOURCE)/ring/sim.log \
+	  > $(GLS_DIR)/bad_crossings_line/ring/sim.log
+	python3 gls/crossing_offsets.py $(GLS_DIR)/bad_crossings_line --entry ring \
+	  --out $(GLS_DIR)/bad_crossings_line/crossings.tsv
+
+gls-bad-crossings-log: gls/crossing_offsets.py
+	rm -rf $(GLS_DIR)/bad_crossings_log
+	mkdir -p $(GLS_DIR)/bad_crossings_log
+	cp $(GLS_CROSSING_SOURCE)/summary.json $(GLS_DIR)/bad_crossings_log/
+	python3 gls/crossing_offsets.py $(GLS_DIR)/bad_crossings_log --entry ring \
+	  --out $(GLS_DIR)/bad_crossings_log/crossings.tsv
+
+.PHONY: gls-bad-setup gls-bad-hold gls-bad-annotation gls-bad-seeds gls-bad-crossings-line gls-bad-crossings-log
 
 # Every annotated run, the bad inputs and the status sweeps
 # A step expected to fail must fail with its own message, or make gls fails.
 GLS_STEPS := sdf-compare $(foreach revision,$(GLS_REVISIONS),$(revision)-gls-bench-slow $(revision)-gls-bench-fast \
-  $(revision)-gls-scan-slow $(revision)-gls-scan-fast $(revision)-gls-reset-x) a2-gls-sweep
-GLS_FAILS := gls-bad-setup gls-bad-hold gls-bad-annotation
+  $(revision)-gls-seeds-slow $(revision)-gls-seeds-fast \
+  $(revision)-gls-scan-slow $(revision)-gls-scan-fast $(revision)-gls-reset-x) a2-gls-sweep \
+  a2-reset-window a2-reset-window-late-strobe gls-crossings
+GLS_FAILS := gls-bad-setup gls-bad-hold gls-bad-annotation gls-bad-seeds gls-bad-crossings-line gls-bad-crossings-log \
+  a2-reset-window-bad
 GLS_SIGN_gls-bad-setup := ^setup-fault: FAIL, BENCH FAIL at
 GLS_SIGN_gls-bad-hold := ^scan-gls: run: bench verdict FAIL
 GLS_SIGN_gls-bad-annotation := ^gls_sim: annotation fault: .*instances not annotated
+GLS_SIGN_gls-bad-seeds := ^gls-bench: a0 slow ring-seed108 +FAIL in
+GLS_SIGN_gls-bad-crossings-line := ^crossings: FAIL, .*ring/sim.log line [0-9]+: unparsed line: GLS-CROSS status [0-9]+
+GLS_SIGN_gls-bad-crossings-log := ^crossings: FAIL, no log .*ring/sim.log
+GLS_SIGN_a2-reset-window-bad := ^RESET-WINDOW FAIL \(slow: [0-9]+ void points\)
 
 # $(1) names a step that is expected to fail
 define gls_fail_step
