@@ -15,7 +15,11 @@ cases R5-1 to R5-5. A reading of the requirements, the plan, the RTL of the
 ring's status handshake and the plan for revision A2 added cases R6-1 to
 R6-6. A reading of the requirements, the plan, the bench, the ring's resets,
 the kit's cell and SRAM models and the plan for the simulation with delays,
-with small simulations of single cells, added cases R7-1 to R7-6. Each row
+with small simulations of single cells, added cases R7-1 to R7-6. A reading
+of the requirements, the plan, the bench, the A2 patches, the ring's RTL and
+the interface, with zero-delay runs of ``branch`` in a scratch copy and a
+count of the buffers behind tie cells in the netlists of a clean build,
+added cases R8-1 to R8-5. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row is closed only when that test or run exists and passes.
 
@@ -328,4 +332,34 @@ covers it. A row is closed only when that test or run exists and passes.
      - minor
      - the SDF scales the capacitance as sign-off does and is compared with timing within 2% of the path; the exemption list is checked against the synchronizer and reset entries only; the reset check keeps its period
      - ``make sdf-compare``, ``gls/exempt.py``, ``make a0-gls-reset-x`` and its A1 and A2 twins
+     - closed
+   * - R8-1
+     - The ``branch`` miss of A2 with delays is the bench's draw, which followed the whole history before the case, not A2's extra ring cycle: the one-bundle loop offered its sample a drawn number of cycles after the fork that sends the run command, and a draw below about 65 failed in every revision (A0 at 5.79 ns failed at seeds 104, 106, 119, 123, 143, 146 and 155 of 100 to 160)
+     - serious
+     - every case draws from a state of its own, seeded from the seed and its title, and the engine's per-edge draws from another; both waiting cases offer the sample a drawn number of cycles after the program's first output word, with thresholds derived from the lowest draw and the cycles to the wait bundle
+     - ``make bench-matrix``: every entry of A0, A1 and A2 on the RTL at drive points 1.0, 5.0, 5.79 and 7.0 ns and four seeds, and ``branch`` at seeds 100 to 160 (count = draw - 11 in every row); A2's ``branch`` with delays at both corners in ``make gls``
+     - closed
+   * - R8-2
+     - Extra seeds do not move the chained entries, which reseed from ``+then_seed``, and the ring's drift of 0.69 ns a ring cycle against ``core_clk`` makes the starting phase say little about any one crossing
+     - serious
+     - ``make gls`` runs every entry that moves data or a reset between the clocks at four more seeds per revision and corner, each setting ``+seed`` and ``+then_seed``, and reports the clock offset at each crossing
+     - the extra-seed steps of ``make gls`` and their offset tables (``runs/gate-sim.rst``)
+     - closed
+   * - R8-3
+     - During a core reset the core side reloads ``status_hold_q`` at every ``core_clk`` edge, possibly before the ring side's cleared strobe takes effect, and the failing A2 case ran with the core halted, where the reloaded word equals the word in flight
+     - serious
+     - both paths are timed from ``core_rst_n`` and swept with delays with a running core whose words differ in at least four bits. No reloaded word was seen, but the edge can leave a mix of the last word and the word in flight, or unknown bits, for leads of 0.85 to 4.5 ns; the interface states that band, and it is listed as a design miss of A2 (``a2_status_window``). The bench judges the 1 ns case by the interface and adds cases with the core running
+     - ``make a2-reset-window``; A2's ``a2_status`` cases at 4.5, 3.5 and 1.3 ns before and 1 ns after the load edge, at zero delay and with delays
+     - open for the band, listed
+   * - R8-4
+     - The lead time of release 1.4 (4.0 ns at slow, 1.6 ns at fast) left out sign-off's derate and uncertainty
+     - moderate
+     - the interface gives one lead of 4.5 ns for every corner, from 4.452 ns at slow with sign-off's derate and uncertainty, with the path that sets it, and the bench takes it as ``STATUS_RESET_LEAD_NS``
+     - ``make a2-reset-window-timing``
+     - closed
+   * - R8-5
+     - The first count of the tie-off buffers was wrong at synthesis and did not add up across the stages
+     - minor
+     - ``make tieoffs`` counts them in every saved stage of each revision and names the commands of the stage that adds each group. Synthesis has 2 tie cells and 8 buffers that drive the ``scan_out`` ports, not flop pins
+     - ``make tieoffs`` (``runs/tieoffs.rst``)
      - closed

@@ -275,7 +275,9 @@ beyond reading.
 Listed misses
 -------------
 
-Two of A2's bench entries fail with delays. Both are listed in
+This section gives the misses as release 1.4 listed them. Release 1.5 found
+the cause of each and both entries now pass at both corners (see Release
+1.5 below). Two of A2's bench entries fail with delays. Both are listed in
 ``signoff/pending``, and ``gls/misses.tsv`` lets such an entry pass ``make
 gls`` only if it fails with exactly its listed error.
 
@@ -382,6 +384,369 @@ at every offset. A sweep over a range that never puts the edge between the
 clears ends void, and a copy of A1's SDF with one compare flop's clear wire
 raised by 1 ns made A1 lose W at 156 offsets (a bad input, not a result).
 
+Release 1.5
+-----------
+
+Release 1.5 traces A2's two bench misses to their causes, times and sweeps
+A2's status load at a late core reset, runs the entries that cross between
+the clocks at four more seeds, and lists one new miss of the cell models.
+The layouts are unchanged.
+
+Bench draws and the waiting cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one-bundle loop of ``branch`` offered its sample ``rand_range(60, 140)``
+core cycles after the fork that also sends the run command through the ring,
+and counted the loop's passes against a threshold of 20. The bench drew a
+random number at every core edge from the same state as the cases, so the
+draw depended on the whole history before the fork, and a drive point
+changed it. A copy of the bench at 6c594f3 that prints the draw and the
+count gave, at zero delay at 8.138 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - draw
+     - count
+     - verdict
+   * - A2 RTL, seed 4, drive point 5.0 ns
+     - 91
+     - 46
+     - pass
+   * - A2 RTL, seed 4, drive point 5.1 ns
+     - 60
+     - 16
+     - fail, "loop wait: the program did not wait"
+   * - ``branch`` at 5.79 ns, seeds 100 to 160, A0 and A1
+     - 60 to 140
+     - draw - 45 or - 44
+     - 7 of 61 fail (seeds 104, 106, 119, 123, 143, 146, 155)
+   * - the same on A2
+     - 61 to 138
+     - draw - 45 or - 44
+     - 4 of 61 fail (seeds 119, 126, 131, 140)
+
+Every failing row drew 64 or less. A2's draws differ from A0's at the same
+seed because its status reads take one ring cycle more, which is the
+history dependence itself. The miss is the bench's, and it fails in every
+revision.
+
+Every titled case now reseeds its own state and the engine's per-edge state
+from the seed and its title, so a drive point, a ring phase or a change to
+another case moves none of its draws. A copy of A2's bench that logs every
+case's draws gave the same sequences in all 239 cases at drive points 1.0
+and 5.79 ns and at ``+ring_phase_ns=13.37``, and with the second case of
+each test changed only those 12 cases differed. Both waiting cases offer the
+sample a drawn 24 to 104 cycles after the program's first output word. The
+wait bundle first issues 16 cycles (one-bundle loop) and 13 cycles (branch to
+itself) after that word, so the counts are at least 13 and 4, and the
+thresholds are 11 and 2, two passes of margin; a loop that does not wait
+counts 4 and 1. ``make bench-matrix`` prints each run's draw and count.
+At equal draws the counts before and after (A0, 5.79 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - 60
+     - 63
+     - 64
+     - 75
+     - 92
+     - 104
+   * - count before (cycles from the fork)
+     - 15, 16 (fail)
+     - 18 (fail)
+     - 19 (fail)
+     - 30
+     - 48
+     - 60
+   * - count after (cycles from the first word)
+     - 49
+     - 52
+     - 53
+     - 64
+     - 81
+     - 93
+
+The search of the whole bench and the A1 and A2 patches for other cases
+timed from an action that crosses the ring, a synchronizer or a reset found
+two that could fail with the history or the phase, both waiting cases of
+``branch``. The others either accept every outcome that the phase allows
+(a core reset k cycles after an update, a ring reset after an update), wait
+well past the interface's figure (a status read 13 ring cycles after an
+update, 15 in A2, against 12 and 14), hold the stimulus until the action has
+arrived (a run requested in an IMEM burst), or time from the first output
+word with no crossing between (AXI and the core on one word, the last
+bundles before a core reset). The A2 ``a2_status`` cases are timed from ring
+edges after a reset's release, which the interface fixes, and with delays
+also from the lead of ``core_rst_n`` (next section).
+
+With the new draws, mutant ``u_ring.control_hold_q[4]`` stuck at 0 survived
+in all three revisions: release 1.4 caught it only because the random IMEM
+contents happened to start a run at an address with that bit set. A new
+``ring`` case starts runs at bundles 335 and 432, which set every bit of
+``START``, in a memory filled with halts, and a copy of the RTL with the
+mutant fails it.
+
+``make bench-matrix`` on the working tree of 47ff737, every entry on the RTL
+at zero delay at 8.138 ns, four seeds each (the entry's own and +100, +200,
++300, ``+then_seed`` moved alike):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - 1.0 ns
+     - 5.0 ns
+     - 5.79 ns
+     - 7.0 ns
+     - ``branch`` at 5.79 ns, seeds 100 to 160
+   * - A0
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+     - 61 of 61, count = draw - 11
+   * - A1
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+     - 61 of 61, count = draw - 11
+   * - A2
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+     - 61 of 61, count = draw - 11
+
+Mutants stay at 30 of 30 and 20 of 20 and coverage at 99.7% of lines and
+98.9% (A0) or 99.3% (A1, A2) of branches (``signoff run --only
+design,bench,coverage,mutants`` on each revision's sources).
+
+A late core reset in revision A2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``core_rst_n`` falls, the ring side's link reset clears
+``status_strobe_q``, whose cleared value must reach the data pins of
+``ring_status_q`` before the next ``ring_clk`` edge to hold a word whose
+strobe is set. The core side's link reset clears ``status_req_q`` and the
+acknowledge's synchronizer, after which ``status_hold_q`` reloads the core's
+status at every ``core_clk`` edge, and the core runs to its fourth edge.
+``make a2-reset-window-timing`` times both paths from the port
+(``gls/status_reset_paths.tcl``), per bit of the 15, with the SDF's delays
+and with sign-off's derate (0.95/1.05) and uncertainty (0.26 ns setup,
+0.05 ns hold). Leads are before the ``ring_clk`` edge at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ring side: every bit loads below, every bit holds from
+     - core side: no reload below, reload from
+     - ``status_hold_q`` to ``ring_status_q``
+     - window for a reloaded word
+   * - slow, SDF
+     - 2.598, 3.968 ns
+     - 2.704, 4.048 ns
+     - 2.018 to 2.216 ns
+     - none, 622 ps short
+   * - slow, sign-off's margins
+     - 2.384, 4.452 ns
+     - 2.375, 4.648 ns
+     - 1.917 to 2.327 ns
+     - 4.082 to 4.452 ns, core edge 1.694 to 2.064 ns before the ring edge
+   * - fast, SDF
+     - 0.992, 1.546 ns
+     - 0.982, 1.517 ns
+     - 0.867 to 0.955 ns
+     - none, 229 ps short
+   * - fast, sign-off's margins
+     - 0.877, 1.896 ns
+     - 0.819, 1.913 ns
+     - 0.824 to 1.002 ns
+     - 1.502 to 1.893 ns, core edge 0.683 to 1.074 ns before the ring edge
+
+The last bit to hold is ``ring_status_q[14]`` at slow: ``core_rst_n``, six
+buffers, the AND that forms the link reset's input, ``u_ring_link_reset``'s
+``reset_q`` (clear to output), the scan mux, the strobe flop
+``spare_ring_4_flop_6`` (clear to output), ``spare_ring_0_inv_3``, three
+inverters and the data mux, 21 cells, 4.255 ns of data plus 0.345 ns setup
+and 0.26 ns uncertainty against a 0.408 ns clock arrival, 4.452 ns. The
+interface rounds it to one lead of 4.5 ns for every corner. The earliest
+arrival, 0.877 ns at fast, bounds the other end, and the interface gives
+0.85 ns. The window for a reloaded word pairs early and late analyses of
+different bits, so it is a bound, and only timing with margins opens it.
+
+``make a2-reset-window`` sweeps A2's final netlist with the SDF at both
+corners (``gls/reset_window_tb.sv``). A program of eight four-bundle blocks
+at addresses that form a distance-4 code in ``PC[8:2]`` keeps the core
+running, so the word in flight and any reloaded word differ in at least four
+bits. Up to 120 points share one simulation: the bench holds the core in
+reset for 12 edges, sends ``RUN`` again, waits for the strobe on a word of
+the running core, sets the phase by stretching one low phase of
+``core_clk``, and drops ``core_rst_n`` at the lead. It records the strobe,
+the word in flight, the held word and ``status_hold_q`` after each of six
+core edges, and ``ring_status_q`` 20 ns after the edge. A point is void if
+the strobe is not set or the words differ in fewer than four bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - points (leads by 25 ps, 64 phases by 127 ps)
+     - word in flight
+     - mix of the last word and the word in flight, or unknown bits
+     - last word held
+     - reloaded word
+   * - slow
+     - 10,304, 1.500 to 5.500 ns, none void
+     - up to 3.225 ns (3.500 ns at phases 1,399 to 6,994 ps)
+     - 3.250 to 3.650 ns
+     - from 3.675 ns
+     - none
+   * - fast
+     - 5,696, 0.300 to 2.500 ns, none void
+     - up to 1.200 ns (1.300 ns at phases 1,017 to 6,994 ps)
+     - 1.225 to 1.350 ns
+     - from 1.375 ns
+     - none
+
+The unknown bits come from setup violations at ``ring_status_q``, which the
+notifiers turn into X, and they stay until the first word after the
+release. The sweep lists every violation of each point and does not judge
+them. ``make a2-reset-window-bad`` holds the strobe low and fails with
+"RESET-WINDOW FAIL (slow: 192 void points)". ``make
+a2-reset-window-late-strobe`` makes the strobe's clear 1.0 ns later in a
+copy of the fast SDF and must see a reloaded word, which it does at 24
+points (leads 1.975 to 2.300 ns); the same check on the real SDF fails
+with "no point loaded a reloaded word". The runs above are ``make
+a2-reset-window`` on the working tree of 1f1888c with the SDFs of release
+1.4 (217 s with six jobs).
+
+No reloaded word loads with the SDF's delays, but the edge can leave a mix
+of the last word and the word in flight, or unknown bits, for a band of
+leads at each corner, and with sign-off's margins a reloaded word cannot be
+ruled out. By the rule of this job that is a design miss of A2, listed as
+``a2_status_window``. Review case R3-10 is closed in A2 only for a core
+reset outside that band, and the interface's Resets in revision A2 now
+states the band (0.85 to 4.5 ns) and the lead of 4.5 ns. The layout is
+fixed, and a later revision could register ``core_rst_n`` into the ring
+domain before the link reset, so that the clear meets the strobe flop
+synchronously.
+
+The bench takes the lead as ``STATUS_RESET_LEAD_NS`` (4.5 ns). The case
+that drops ``core_rst_n`` 1 ns before the load edge with the core halted is
+now inside the band, and it is judged bit by bit: each bit must be the last
+word's or the word in flight's where the reset status is known (C0, C2[7:1],
+C3). Four new cases run the core, reset the ring, and drop ``core_rst_n``
+4.5, 3.5 and 1.3 ns before and 1 ns after the edge that loads the running
+core's first word after the ring reset. At 4.5 ns the ring's 0 must be
+kept, inside the band the word is printed and must stay until the first
+word after the release, and after the edge the running core's word must be
+kept. A copy of the A2 RTL whose strobe ignores the link reset fails the
+4.5 ns case ("seen 0x2dcfe, expected 0x0"). With delays on the working tree
+of 47ff737, A2's ``reset_ring`` and ``branch`` pass at slow and at fast; the
+halted case at 1 ns read 0x1 (the word in flight) at both corners, and the
+running cases inside the band read 0xd000 and 0xda00 at slow and 0x0 and
+0xd200 at fast.
+
+More seeds and the clocks' phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each annotated entry ran at one seed in release 1.4, and the chained
+entries reseed from ``+then_seed``, so a seed alone would not move them.
+``make gls`` now also runs ``branch``, ``ring``, ``reset_core``,
+``reset_ring`` and ``reset_both`` of every revision at both corners at four
+more seeds, the entry's own plus 100, 200, 300 and 400, with ``+then_seed``
+moved by the same offset (``$(revision)-gls-seeds-$(corner)``). ``ring`` and
+the reset entries place updates, captures and resets against the other
+clock, and ``branch`` chains ``a1_flags`` in A1 and A2, which clears flags
+through the ring and reads status across resets. The other entries start
+programs through the ring and poll for the halt, and the bench aligns its
+model to the first output word, so the cycle in which a run arrives is not
+checked there. The judging rules are the same.
+
+``gls/crossing_monitor.sv`` is bound into every bench run and prints, for
+each crossing, the time from its start to the next edge of the other clock
+at the ports: from the ``ring_clk`` edge that takes ``ring_update`` or
+toggles ``control_req_q`` to the next ``core_clk`` edge, from the
+``core_clk`` edge that toggles ``status_req_q`` to the next ``ring_clk``
+edge, and from each reset port's edges to the next edge of both clocks.
+``make gls-crossings`` (``gls/crossing_offsets.py``) tables them by
+revision, corner, entry and seed, with the number of the eight 1/8-period
+bins of ``core_clk`` that each kind hit. From the runs of the bench of
+f3af500 at slow (``build/gls/crossings.tsv`` of ``make gls``), over the
+entry's own seed and then all five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, entry
+     - control word to ``core_clk``: events, offsets, bins own / five seeds
+     - ``core_rst_n`` release to ``core_clk``: bins
+     - ``ring_rst_n`` release to ``core_clk``: bins
+   * - A0 ``branch``
+     - 35, 0.18 to 7.90 ns, 4 / 8
+     - 1 / 1 (2.848 ns)
+     - 1 / 4
+   * - A0 ``ring``
+     - 125, 0.12 to 8.05 ns, 5 / 8
+     - 1 / 1
+     - 2 / 5
+   * - A0 ``reset_core``
+     - 280, 0.03 to 8.03 ns, 8 / 8
+     - 6 / 8
+     - 1 / 4
+   * - A0 ``reset_ring``
+     - 100, 0.31 to 7.97 ns, 6 / 8
+     - 1 / 1
+     - 7 / 8
+   * - A0 ``reset_both``
+     - 150, 0.00 to 8.13 ns, 6 / 8
+     - 1 / 1
+     - 4 / 7
+   * - A1 and A2 ``branch`` (with ``a1_flags``)
+     - 1,180, 0.01 to 8.13 ns, 8 / 8
+     - 1 / 1
+     - 1 or 2 / 7 or 8
+   * - A2 ``reset_ring`` (with ``a2_status``)
+     - 295, 0.03 to 8.11 ns, 8 / 8
+     - 8 / 8
+     - 8 / 8
+
+Over five seeds the control word reaches every bin in every entry. A
+status toggle meets a ring edge closer than 15.7 ns only straight after a
+core reset; otherwise the handshake keeps it 15.7 to 36 ns ahead of the
+edge. The release of ``core_rst_n`` keeps one phase (2.848 ns at slow,
+3.718 ns at fast) outside ``reset_core`` and ``a2_status``, because the
+drive point fixes it, and the bench releases ``ring_rst_n`` 20 ns before a
+ring edge. The offsets are between the clock ports, not at the
+synchronizers' clock pins.
+
+The extra seeds of the bench of f3af500 passed everywhere except
+``reset_core`` at seed 209 at fast in A0 and in A1. The bench passes, but
+``ring_dout`` reads ``1100100x`` at 301.31 us. A core reset clears
+``u_ring.u_ring_link_reset.reset_q`` 0.1 ns before a ``ring_clk`` edge, that
+flop drives the scan data pin of ``u_ring.chain_q[1][0]``, and the kit's
+flop model checks ``SCD`` although ``scan_en`` is 0 and turns the flop
+unknown, which the chain shifts out. The judge allows the violation but
+fails any unknown that reaches an output. The same run with only that
+flop's notifier held reported the same 25 violations, no unknown at any
+port, and ``BENCH PASS``. The chip's flop takes ``D`` while ``scan_en`` is
+0, so this is a limit of the model, listed as ``gls_scan_data_model`` in
+``signoff/pending``, and ``gls/misses.tsv`` names these two runs alone with
+their exact failures.
+
+``make gls-bad-seeds`` (A0 ``ring`` at seed 108 with a 40 us watchdog) must
+fail, and ``make gls-bad-crossings-line`` and ``make gls-bad-crossings-log``
+(an offset line cut short, and a run without its log) must fail the table.
+The six seed sets took 1,357 s with three jobs of two threads each beside
+other runs, so the whole ``make gls`` was estimated at about 54 minutes and
+the four seeds were kept.
+
 What the simulation does not cover
 ----------------------------------
 
@@ -391,8 +756,12 @@ What the simulation does not cover
   pulse is not simulated (review case R3-10 in A1).
 - One value of each delay: the maximum at slow and the minimum at fast,
   without on-chip variation, and one nominal extraction scaled by corner.
-- Each bench entry at one seed and one phase between ``core_clk`` and
-  ``ring_clk``, and the sweep at one word and one phase.
+- Each bench entry at its own seed, and the entries that cross between
+  the clocks at four more (release 1.5). The bench's drive point fixes the
+  phase of ``core_rst_n``'s release against ``core_clk``, so no seed moves
+  it, and ``ring_rst_n`` is always released 20 ns before a ring edge.
+- The R3-10 sweep at one word and one phase; the late-reset sweep of A2 at
+  one held word (the halted core's) and 64 phases.
 - The SRAMs' notifier reaches nothing in the kit's model, so an SRAM check
   is reported but corrupts no data; none fired in these runs.
 - The kit's flop models check the scan data pin while scan is off, which
