@@ -265,5 +265,16 @@ the diagnosis and the fix that followed.
      - 47.6%
      - ``gate-sim.rst``
 
+   * - release 1.5, clean clone, A0, A1 and A2, then the simulation with delays at more seeds, the A2 late-reset sweep, the bench at the drive points and the tie-off count
+     - 42e7687
+     - GDS with fill, SIGNOFF PASS three times (release), ``make gls``, ``make bench-matrix``, ``make tieoffs``
+     - +0.372, +0.373, +0.373 (``func122``)
+     - 0
+     - +0.080, +0.082, +0.082
+     - 1 at the routing stage (A0)
+     - 0
+     - 47.6%
+     - ``gate-sim.rst``, ``tieoffs.rst``
+
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

@@ -490,8 +490,8 @@ contents happened to start a run at an address with that bit set. A new
 ``START``, in a memory filled with halts, and a copy of the RTL with the
 mutant fails it.
 
-``make bench-matrix`` on the working tree of 47ff737, every entry on the RTL
-at zero delay at 8.138 ns, four seeds each (the entry's own and +100, +200,
+``make bench-matrix`` in release 1.5's clean checkout of 42e7687, every
+entry on the RTL at zero delay at 8.138 ns, four seeds each (the entry's own and +100, +200,
 +300, ``+then_seed`` moved alike):
 
 .. list-table::
@@ -523,8 +523,10 @@ at zero delay at 8.138 ns, four seeds each (the entry's own and +100, +200,
      - 61 of 61, count = draw - 11
 
 Mutants stay at 30 of 30 and 20 of 20 and coverage at 99.7% of lines and
-98.9% (A0) or 99.3% (A1, A2) of branches (``signoff run --only
-design,bench,coverage,mutants`` on each revision's sources).
+98.9% (A0) or 99.3% (A1, A2) of branches in release 1.5's sign-off. The
+workload's draws changed too, so power at the workload moved from 30.62,
+30.63 and 30.42 mW to 30.50, 30.51 and 30.31 mW, inside the record's
+tolerance.
 
 A late core reset in revision A2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,9 +624,9 @@ them. ``make a2-reset-window-bad`` holds the strobe low and fails with
 a2-reset-window-late-strobe`` makes the strobe's clear 1.0 ns later in a
 copy of the fast SDF and must see a reloaded word, which it does at 24
 points (leads 1.975 to 2.300 ns); the same check on the real SDF fails
-with "no point loaded a reloaded word". The runs above are ``make
-a2-reset-window`` on the working tree of 1f1888c with the SDFs of release
-1.4 (217 s with six jobs).
+with "no point loaded a reloaded word". The figures are those of ``make
+gls`` in release 1.5's clean checkout of 42e7687 (172 s with six jobs),
+equal point for point to the earlier run on the working tree.
 
 No reloaded word loads with the SDF's delays, but the edge can leave a mix
 of the last word and the word in flight, or unknown bits, for a band of
@@ -647,8 +649,9 @@ core's first word after the ring reset. At 4.5 ns the ring's 0 must be
 kept, inside the band the word is printed and must stay until the first
 word after the release, and after the edge the running core's word must be
 kept. A copy of the A2 RTL whose strobe ignores the link reset fails the
-4.5 ns case ("seen 0x2dcfe, expected 0x0"). With delays on the working tree
-of 47ff737, A2's ``reset_ring`` and ``branch`` pass at slow and at fast; the
+4.5 ns case ("seen 0x2dcfe, expected 0x0"). With delays in release 1.5's
+``make gls``, A2's ``reset_ring`` and ``branch`` pass at slow and at fast
+at every seed (``branch`` drew 75 and counted 64); the
 halted case at 1 ns read 0x1 (the word in flight) at both corners, and the
 running cases inside the band read 0xd000 and 0xda00 at slow and 0x0 and
 0xd200 at fast.
@@ -677,9 +680,9 @@ toggles ``control_req_q`` to the next ``core_clk`` edge, from the
 edge, and from each reset port's edges to the next edge of both clocks.
 ``make gls-crossings`` (``gls/crossing_offsets.py``) tables them by
 revision, corner, entry and seed, with the number of the eight 1/8-period
-bins of ``core_clk`` that each kind hit. From the runs of the bench of
-f3af500 at slow (``build/gls/crossings.tsv`` of ``make gls``), over the
-entry's own seed and then all five:
+bins of ``core_clk`` that each kind hit. From ``build/gls/crossings.tsv``
+of release 1.5's ``make gls``, at slow, over the entry's own seed and then
+all five:
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +716,7 @@ entry's own seed and then all five:
      - 1 / 1
      - 1 or 2 / 7 or 8
    * - A2 ``reset_ring`` (with ``a2_status``)
-     - 295, 0.03 to 8.11 ns, 8 / 8
+     - 315, 0.03 to 8.11 ns, 8 / 8
      - 8 / 8
      - 8 / 8
 
@@ -726,7 +729,7 @@ drive point fixes it, and the bench releases ``ring_rst_n`` 20 ns before a
 ring edge. The offsets are between the clock ports, not at the
 synchronizers' clock pins.
 
-The extra seeds of the bench of f3af500 passed everywhere except
+The extra seeds passed everywhere except
 ``reset_core`` at seed 209 at fast in A0 and in A1. The bench passes, but
 ``ring_dout`` reads ``1100100x`` at 301.31 us. A core reset clears
 ``u_ring.u_ring_link_reset.reset_q`` 0.1 ns before a ``ring_clk`` edge, that
@@ -743,9 +746,19 @@ their exact failures.
 ``make gls-bad-seeds`` (A0 ``ring`` at seed 108 with a 40 us watchdog) must
 fail, and ``make gls-bad-crossings-line`` and ``make gls-bad-crossings-log``
 (an offset line cut short, and a run without its log) must fail the table.
-The six seed sets took 1,357 s with three jobs of two threads each beside
-other runs, so the whole ``make gls`` was estimated at about 54 minutes and
-the four seeds were kept.
+The six seed sets took 1,357 s in a first run with three jobs of two
+threads each beside other runs, so the whole ``make gls`` was estimated at
+about 54 minutes and the four seeds were kept.
+
+Release 1.5 ran ``make gls`` in its clean checkout of 42e7687 after its
+sign-off, in 50 minutes, and it ended ``34 passed, 0 failed``: the SDF
+comparison, the twelve entries of each revision at both corners (2 to 3
+minutes a set), the six seed sets (168 to 267 s each), the scan shift and
+reset checks, the R3-10 sweeps (A2 pass, A1 void as before), the late-reset
+sweep and its late-strobe check, the crossing table, and the seven bad
+inputs, each failing with its own message. The 201 judged runs reported
+4,459 timing-check violations on 62 flop and check pairs, each allowed by a
+rule, and two runs failed as ``gls_scan_data_model`` lists them.
 
 What the simulation does not cover
 ----------------------------------

@@ -10,8 +10,8 @@ the wires that connect them. This record counts them at every saved stage of
 each revision, says which command put them in, and lists what would keep
 them out. No layout was changed and no stage was run again.
 
-The counts come from ``make tieoffs`` on the build in ``build/`` of the
-working tree at commit 6c594f3. The target writes
+The counts come from ``make tieoffs`` in release 1.5's clean checkout of
+42e7687, and equal those of the build of 6c594f3. The target writes
 ``build/tieoffs/tieoffs.tsv`` and ``build/tieoffs/summary.txt`` with
 ``flow/tieoffs.py``. The script follows every tie cell's output through
 buffers, delay cells and inverters, and counts a cell when its input is

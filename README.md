@@ -23,10 +23,12 @@ word (the Revision A2 section). All three are pin-compatible.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Release 1.4 (commit
-38f11ff, see Release 1.4 below) repeated, by the same command, every figure
-that the table gives for release 1.3, and adds the rows of the simulation
-with delays. "Release 1.3" is
+Figures come from the runs named in the last column. Release 1.5 (commit
+42e7687, see Release 1.5 below) repeated, by the same command, every timing,
+size and layout figure that the table gives for release 1.3. Power at the
+workload came out 0.4% lower and the IR drop 0.001 points higher, because the
+bench's draws changed, and the rows of this release's own runs are new. Release 1.4 (commit 38f11ff) added the simulation with
+delays. "Release 1.3" is
 `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
 4bd6948, which built all three revisions from the RTL and timed every
 corner with the process kit's own Liberty (see Release 1.3 below). Its
@@ -53,23 +55,26 @@ flow platform's older copy of the standard-cell Liberty. Run records are in
 | utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows, 49.6% of the rows alone | same cells | same cells | `make layout-check` in release 1.3 |
 | global-route overflow at the routing stage | none | 1 track over the adjusted capacity, on an edge with free tracks (open) | only ECO nets rerouted | only ECO nets rerouted | `make layout` at e266dc8, d760b8a, b11201d, in releases 1.1, 1.2 and 1.3 |
 | keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same | same | `make layout-check`, release 1.3 |
-| static IR drop | within 3% per rail | 0.135% (1.62 mV) at 122.88 MHz from the generated feed points; 0.127% (1.52 mV) at 115.2 MHz | 0.135%; 0.127% at 115.2 MHz | 0.135% | release 1.3; power run at 115.2 MHz (`runs/kit-liberty.rst`) |
+| static IR drop | within 3% per rail | 0.136% (1.63 mV) at 122.88 MHz from the generated feed points; 0.127% (1.52 mV) at 115.2 MHz | 0.136%; 0.127% at 115.2 MHz | 0.136% | release 1.5; power run at 115.2 MHz (`runs/kit-liberty.rst`) |
 | spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 68 of 1,366 used, 65 within 60 um | 72 of 1,366 used: A1's 68 and 4 of the ring's clusters | `make layout-check` in release 1.3, `doc/spare_cells.rst` |
 | port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.085 ns | met | met | release 1.3 |
 | DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean | release 1.3 |
 | layout below Metal1 | A1 and A2 equal to A0 | | identical; Metal2 to Metal5 and Via1 to Via4 differ | identical; Metal2 to Metal5 and Via1 to Via4 differ, Metal1 unchanged | `make xor` and `make a2-xor` in release 1.3 |
 | A0 and A1 layouts | release 1.0's and release 1.3's | synthesized netlist, final DEF, merged GDS, netlist, SPEF and LEF byte for byte equal to release 1.0's | the same six files byte for byte equal to release 1.3's | | `make compare-a0` and `make compare-a1` on release 1.3's build |
 | equivalence of the final netlist with its RTL | proved | proved, no undecided point | proved | proved | `make equiv-final`, `make a1-equiv` and `make a2-equiv` in release 1.3 |
-| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 99.3% | 99.7%, 99.3% | release 1.3 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release 1.3 |
-| ring keeps the last status word through a core reset | as the interface states (Register ring) | not met when a ring edge falls in the link reset's clear skew (R3-10, listed miss) | not met, as A0 | met, registered strobe | `make skew-window-a1` (fails), `make skew-window` in release 1.3 |
-| simulation with delays, slow and fast SDF, bench at 8.138 ns, scan shift, reset check | | 24 bench runs, 2 scan runs and the reset check pass | same | 21 of 24 bench runs pass, `branch` at slow and `reset_ring` at both corners are listed misses; scan and reset check pass | `make gls` in release 1.4 (`runs/gate-sim.rst`) |
-| ring keeps the last status word through a core reset, with delays | as the interface states | | sweep void (the compare swallows the pulse), zero-delay evidence stands | word kept at all 324 offsets | `make gls` in release 1.4 (`runs/gate-sim.rst`) |
-| power at the workload | | 30.6 mW at typical, 122.88 MHz; 28.7 mW at 115.2 MHz | 30.6 mW; 28.7 mW | 30.4 mW over a window 1.3% longer (the bench waits one more ring cycle per status read), energy 0.6% above A1's | release 1.3; power run at 115.2 MHz for A0 and A1 (`runs/kit-liberty.rst`) |
+| coverage | 90% of lines and branches | 99.7%, 98.9% | 99.7%, 99.3% | 99.7%, 99.3% | release 1.5 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | release 1.5 |
+| bench on the RTL at the drive points of the simulation with delays | | every entry at 1.0, 5.0, 5.79 and 7.0 ns and four seeds, 192 of 192; `branch` at seeds 100 to 160, 61 of 61 | 192 of 192; 61 of 61 | 192 of 192; 61 of 61 | `make bench-matrix` in release 1.5 |
+| ring keeps the last status word through a core reset | as the interface states (Register ring) | not met when a ring edge falls in the link reset's clear skew (R3-10, listed miss) | not met, as A0 | met for a core reset outside the last 0.85 to 4.5 ns before a ring edge at which the strobe is set; inside that band the word is not defined (listed miss `a2_status_window`) | `make skew-window-a1` (fails), `make skew-window` in release 1.3, `make a2-reset-window` in release 1.5 |
+| simulation with delays, slow and fast SDF, bench at 8.138 ns, scan shift, reset check | | 24 bench runs, 2 scan runs and the reset check pass; the 40 runs at four more seeds pass but one, `reset_core` at seed 209 at fast (listed, the model's scan data check) | same as A0 | 24 bench runs and the 40 runs at four more seeds pass; scan and reset check pass | `make gls` in release 1.5 (`runs/gate-sim.rst`) |
+| A2's status at a core reset before the load edge, with delays, leads in 25 ps steps at 64 phases | as the interface states (Resets in revision A2) | | | word in flight up to 3.225 to 3.500 ns (slow) and 1.200 to 1.300 ns (fast) by phase, last word from 3.675 ns and 1.375 ns, mixed or unknown bits between; no reloaded word at 16,000 points | `make a2-reset-window` in release 1.5 |
+| ring keeps the last status word through a core reset, with delays | as the interface states | | sweep void (the compare swallows the pulse), zero-delay evidence stands | word kept at all 324 offsets | `make gls` in release 1.5 (`runs/gate-sim.rst`) |
+| power at the workload | | 30.5 mW at typical, 122.88 MHz; 28.7 mW at 115.2 MHz (release 1.3's bench) | 30.5 mW; 28.7 mW | 30.3 mW over a longer window (the bench waits one more ring cycle per status read) | release 1.5; power run at 115.2 MHz for A0 and A1 (`runs/kit-liberty.rst`) |
+| buffers and inverters fed by tie cells alone | none expected | 785 cells, 5,349 um2, in front of 3,870 `RESET_B` and 109 `D` pins (open finding) | same 785 | same 785 | `make tieoffs` (`runs/tieoffs.rst`) |
 
 ## Status
 
-Release 1.4 is the last release. Revisions A0, A1 and A2 each give SIGNOFF
+Release 1.5 is the last release. Revisions A0, A1 and A2 each give SIGNOFF
 PASS with `--release` in `func`, `func122` and `shift` at every corner,
 timed with the process kit's own Liberty, and the project's own checks pass
 (scan shift through all eight chains, the four-state reset checks on the
@@ -92,25 +97,82 @@ Open, and listed in `signoff/pending` or `doc/design_review.rst`:
   that the link reset clears, so a core reset alone can leave the ring
   holding a status word mixed from two core cycles until the core runs
   again (`make skew-window-a1` fails, `runs/ring-strobe.rst`). Revision A2
-  closes it.
+  closes it for every core reset outside the band below.
+- Revision A2 keeps R3-10 for a core reset that falls between 0.85 ns and
+  4.5 ns before a `ring_clk` edge at which the status strobe is set
+  (`a2_status_window`). The cleared strobe reaches the data pins of
+  `ring_status_q` inside that lead, so the edge can leave a word mixed from
+  the last word and the word in flight, or unknown bits, until the first
+  word after the release, and with sign-off's margins timing cannot rule
+  out the core's reloaded status either. The interface's Resets in revision
+  A2 states the band and the lead of 4.5 ns that keeps the last word at
+  every corner (`make a2-reset-window`, `runs/gate-sim.rst`).
+- The final netlists of all three revisions hold 785 buffers and inverters
+  (5,349 um2, 0.86% of the standard-cell area) whose only input is a tie
+  cell, in front of 3,870 `RESET_B` pins tied high and 109 `D` pins. They
+  serve no function. 723 come from the buffering inside the timing-driven
+  global placement, 60 from the route stage's repairs and 2 from synthesis,
+  and the layouts are fixed (`make tieoffs`, `runs/tieoffs.rst`).
+- In the simulation with delays, `reset_core` at seed 209 of A0 and A1 at
+  the fast corner puts an unknown bit on `ring_dout` because the kit's flop
+  model checks the scan data pin while `scan_en` is 0, which the chip's flop
+  ignores (`gls_scan_data_model`).
 
 The final netlists of A0, A1 and A2 are simulated with SDF delays at the
 slow and the fast corner (`make gls`, `runs/gate-sim.rst`): every bench
-entry at 8.138 ns, the scan shift through every chain and the four-state
-reset check pass, with every timing-check violation allowed by a listed
-rule, except two A2 bench entries that are listed misses in
-`signoff/pending`. `branch` at slow fails at the same drive point at zero
-delay on A2's RTL, and two cases of `a2_status` drop `core_rst_n` 1 ns
-before a ring edge, less than the 1.6 to 4.0 ns that the reset needs to
-hold a load already under way (now stated in the interface). The R3-10
-sweep keeps the status word in A2 at every offset and is void on A1, whose
-compare swallows the pulse, so A1's R3-10 evidence stays the zero-delay
-run. DRC and LVS treat the two kit SRAMs as black boxes and do not check
-inside them (sign-off's note).
+entry at 8.138 ns, the entries that cross between the clocks at four more
+seeds, the scan shift through every chain and the four-state reset check
+pass, with every timing-check violation allowed by a listed rule, except
+the two runs of `gls_scan_data_model`. The R3-10 sweep keeps the status word
+in A2 at every offset and is void on A1, whose compare swallows the pulse,
+so A1's R3-10 evidence stays the zero-delay run. DRC and LVS treat the two
+kit SRAMs as black boxes and do not check inside them (sign-off's note).
 
 RTL freeze is declared at commit de3ee90. The one change since, the
 read-data selection of commit 909cf2f, has its reason in
 `runs/groute-congestion.rst` and review case R3-1.
+
+## Release 1.5
+
+Release 1.5 is commit 42e7687, with the records and documents that follow
+it. It fixes the bench's draws and the timing of its waiting cases, judges
+A2's status load at a late core reset by a corrected interface, runs the
+simulation with delays at more seeds with the clocks' offsets recorded,
+sweeps A2's late core reset with delays and counts the buffers behind tie
+cells. The layouts are unchanged. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it, with `build/` linked to an empty folder,
+rebuilt all three revisions from the RTL in 96 minutes and ended:
+
+    SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS exu-a1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS exu-a2: 32 passed; not applicable: rebuilt, levels
+    own-checks: 9 passed, 0 failed
+    signoff: 9 passed, 0 failed
+
+All three reports say release true and leave no check unrun, and the record
+check matched `runs/signoff.csv` (16 of 16 items in each). Timing equals
+release 1.3's: setup +0.914, +0.915 and +0.915 ns in `func`, +0.372,
++0.373 and +0.373 ns in `func122`, hold +0.080, +0.082 and +0.082 ns for
+A0, A1 and A2. Power at the workload is 30.50, 30.51 and 30.31 mW (30.62,
+30.63 and 30.42 mW before), because the bench's draws changed. Mutants are
+30 of 30 and 20 of 20 and coverage 99.7% of lines in each revision. Then,
+in the same checkout, `make gls` ran in 50 minutes and ended `34 passed, 0
+failed`: every entry of each revision at both corners, the entries that
+cross between the clocks at four more seeds, scan shift, reset checks, the
+sweeps and the crossing table, with A2's `branch` and `reset_ring` passing
+at every seed and seven bad inputs failing with their own messages. Two
+runs, `reset_core` at seed 209 at fast on A0 and A1, failed as the listed
+miss `gls_scan_data_model` says. `make compare-a1` and `make compare-a2`
+first reported the LEF missing, because `make a1-views a2-views` writes it;
+after those, `make compare-a0`, `make compare-a1` and `make compare-a2`
+against release 1.4's build found the synthesized netlist, final DEF,
+merged GDS, netlist, SPEF and LEF of each revision equal byte for byte.
+`make tieoffs` and `make bench-matrix` gave the figures in the table.
+Closed in this release: the two A2 bench misses of release 1.4 (the
+bench's draw, and a case that the corrected interface now judges), review
+cases R8-1, R8-2, R8-4 and R8-5. Open: the items listed under Status, with
+A2's late-reset band (`a2_status_window`, R8-3) and the model's scan data
+check (`gls_scan_data_model`).
 
 ## Release 1.4
 
