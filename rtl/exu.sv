@@ -94,6 +94,7 @@ module exu
   logic       status_out_full;
   logic       status_run_pending;
   logic [8:0] status_pc;
+  logic [3:0] sat_flag_q;
 
   exu_ring u_ring (
     .ring_clk           (ring_clk),
@@ -106,6 +107,7 @@ module exu
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
     .ctrl_valid         (ctrl_valid),
     .ctrl_run           (ctrl_run),
     .ctrl_clear         (ctrl_clear),
@@ -118,7 +120,7 @@ module exu
     .status_out_full    (status_out_full),
     .status_run_pending (status_run_pending),
     .status_pc          (status_pc),
-    .status_spare       (4'd0)
+    .status_spare       (sat_flag_q)
   );
 
   // Fetch
@@ -229,6 +231,7 @@ module exu
   logic [3:0][31:0]  result_data;
   logic [3:0]        result_live;
   logic [3:0][4:0]   result_row;
+  logic [3:0]        sat_event;
 
   exu_bypass u_bypass (
     .clk          (core_clk),
@@ -259,7 +262,8 @@ module exu
       .result_data  (result_data[s]),
       .result_live  (result_live[s]),
       .result_row   (result_row[s]),
-      .collide      (collide[s])
+      .collide      (collide[s]),
+      .sat_event    (sat_event[s])
     );
   end
 
@@ -308,7 +312,8 @@ module exu
     .result_row     (result_row[2]),
     .collide        (collide[2]),
     .in_empty_event (),
-    .out_full_event ()
+    .out_full_event (),
+    .sat_event      (sat_event[2])
   );
 
   // Load/store slot 3 on Y, with streams, branches and loops
@@ -364,8 +369,24 @@ module exu
     .result_row     (result_row[3]),
     .collide        (collide[3]),
     .in_empty_event (in_empty_event),
-    .out_full_event (out_full_event)
+    .out_full_event (out_full_event),
+    .sat_event      (sat_event[3])
   );
+
+  // Saturation flags
+
+  logic [3:0] sat_clear;
+
+  assign sat_clear = {4{ctrl_valid}} & ctrl_spare;
+
+  // Hold each flag until the ring clears it, an event beating a clear
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      sat_flag_q <= '0;
+    end else begin
+      sat_flag_q <= (sat_flag_q & ~sat_clear) | sat_event;
+    end
+  end
 
   // AXI slave
 

@@ -47,7 +47,8 @@ module exu_ls_slot
   output logic [4:0]       result_row,
   output logic             collide,
   output logic             in_empty_event,
-  output logic             out_full_event
+  output logic             out_full_event,
+  output logic             sat_event
 );
 
   logic [31:0] operand_a;
@@ -300,8 +301,6 @@ module exu_ls_slot
   assign collide      = long_valid[3] && op.alu;
 
   // Flag saturation of the result that enters B(s,0)
-  (* keep *) logic sat_event;
-
   assign sat_event = op.alu && !long_valid[3] && alu_saturated;
 
 endmodule

@@ -15,7 +15,8 @@ module exu_mac_slot
   output logic [31:0]      result_data,
   output logic             result_live,
   output logic [4:0]       result_row,
-  output logic             collide
+  output logic             collide,
+  output logic             sat_event
 );
 
   localparam int WIDTH  = 56;
@@ -205,15 +206,10 @@ module exu_mac_slot
     .gated_clk   (e3_clk)
   );
 
-  // Give the carry-in a flop of its own, so that it stays a net apart from
-  // round_half and the rounding of revision A1 can be wired in by an ECO.
-  (* keep *) logic round_carry_in;
-
   always_ff @(posedge e3_clk) begin
-    e3_acc         <= acc_next;
-    e3_live        <= e2_live;
-    e3_row         <= e2_row;
-    round_carry_in <= acc_next[22];
+    e3_acc  <= acc_next;
+    e3_live <= e2_live;
+    e3_row  <= e2_row;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -224,17 +220,17 @@ module exu_mac_slot
     end
   end
 
-  // Round half up at bit 23 in E3
+  // Round half to even at bit 23 in E3
 
-  (* keep *) logic [21:0] round_sticky_in;
-  (* keep *) logic        round_half;
-  (* keep *) logic        round_lsb;
-  logic [33:0]            rounded;
+  logic [21:0] round_sticky_in;
+  logic        round_lsb;
+  logic        round_carry;
+  logic [33:0] rounded;
 
   assign round_sticky_in = e3_acc[21:0];
-  assign round_half      = e3_acc[22];
   assign round_lsb       = e3_acc[23];
-  assign rounded         = {e3_acc[WIDTH-1], e3_acc[WIDTH-1:23]} + 34'(round_carry_in);
+  assign round_carry     = e3_acc[22] && (round_lsb || |round_sticky_in);
+  assign rounded         = {e3_acc[WIDTH-1], e3_acc[WIDTH-1:23]} + 34'(round_carry);
 
   // Register the rounded value into E4
 
@@ -283,8 +279,6 @@ module exu_mac_slot
   assign collide      = e4_valid && op.alu;
 
   // Flag saturation of the result that enters B(s,0)
-  (* keep *) logic sat_event;
-
   assign sat_event = e4_valid ? wb_saturated : (op.alu && alu_saturated);
 
 endmodule

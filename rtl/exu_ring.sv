@@ -12,6 +12,7 @@ module exu_ring (
   input  logic       core_clk,
   input  logic       core_rst_n,
   input  logic       scan_mode,
+  input  logic       scan_en,
 
   output logic       ctrl_valid,
   output logic       ctrl_run,
@@ -43,15 +44,15 @@ module exu_ring (
   logic [7:0]              chain_q [4];
   logic [CONTROL_BITS-1:0] chain_control;
   logic [STATUS_BITS-1:0]  ring_status_q;
-  (* keep *) logic [3:0]   ring_status_spare_q;
+  logic [3:0]              ring_status_spare_q;
 
-  (* keep *) logic [3:0]   control_spare_q;
+  logic [3:0]              control_spare_q;
   logic                    control_run_q;
   logic                    control_clear_q;
   logic [8:0]              control_start_q;
   logic [CONTROL_BITS-1:0] control_word;
 
-  (* keep *) logic [3:0]   control_hold_spare_q;
+  logic [3:0]              control_hold_spare_q;
   logic [10:0]             control_hold_q;
   logic                    control_req_q;
   logic                    control_ack_sync;
@@ -66,15 +67,18 @@ module exu_ring (
   logic                    ctrl_run_q;
   logic                    ctrl_clear_q;
   logic [8:0]              ctrl_start_q;
-  (* keep *) logic [3:0]   ctrl_spare_q;
+  logic [3:0]              ctrl_spare_q;
 
-  (* keep *) logic [3:0]   status_hold_spare_q;
+  logic [3:0]              status_hold_spare_q;
   logic [STATUS_BITS-1:0]  status_hold_q;
   logic                    status_req_q;
+  logic                    status_load;
   logic                    status_ack_sync;
   logic                    status_req_sync;
+  logic                    status_taken_q;
+  logic                    status_strobe_q;
+  logic                    status_clk;
   logic                    status_seen_q;
-  logic                    status_new;
 
   // Ring domain reset
   exu_reset_sync #(.SYNC_ASSERT(1'b0)) u_ring_reset (
@@ -224,8 +228,14 @@ module exu_ring (
     end
   end
 
+  // Freeze the word in flight from the moment the core link reset asserts, so
+  // that the ring can only ever load it as it was sent. The synchronizer's
+  // flop gates the load and falls ahead of the compare, whose inputs clear one
+  // flop later on the same net.
+  assign status_load = status_ack_sync == status_req_q && core_link_reset_n;
+
   always_ff @(posedge core_clk) begin
-    if (status_ack_sync == status_req_q) begin
+    if (status_load) begin
       status_hold_spare_q <= status_spare;
       status_hold_q       <= {status_run_pending, status_out_full, status_pc, status_in_empty, status_wport, status_collide, status_halted};
     end
@@ -239,24 +249,40 @@ module exu_ring (
     .q     (status_req_sync)
   );
 
-  assign status_new = status_req_sync != status_seen_q;
-
+  // Take the toggle, then strobe the load from a register, so that reset skew
+  // between the flops of the compare can never load a word. The strobe clears
+  // to the value that holds the status word. The acknowledge leaves at the
+  // edge that loads the word, two ring edges after the toggle is synchronized.
   always_ff @(posedge ring_clk or negedge ring_link_reset_n) begin
     if (!ring_link_reset_n) begin
-      status_seen_q <= 1'b0;
+      status_taken_q  <= 1'b0;
+      status_strobe_q <= 1'b0;
+      status_seen_q   <= 1'b0;
     end else begin
-      status_seen_q <= status_req_sync;
+      status_taken_q  <= status_req_sync;
+      status_strobe_q <= status_req_sync != status_taken_q;
+      status_seen_q   <= status_taken_q;
     end
   end
+
+  // Clock the status word only at the edge that the strobe opens. The gate's
+  // latch takes the strobe once for every bit, so a core reset that clears
+  // the strobe next to that edge leaves the whole word either kept or loaded.
+  exu_clock_gate u_status_gate (
+    .clk         (ring_clk),
+    .enable      (status_strobe_q),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
 
   // Load the word at the edge that acknowledges it, because the core domain
   // may replace its holding register soon after. The ring reset alone clears
   // it, so that a core reset keeps the last status readable.
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+  always_ff @(posedge status_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       ring_status_spare_q <= '0;
       ring_status_q       <= '0;
-    end else if (status_new) begin
+    end else begin
       ring_status_spare_q <= status_hold_spare_q;
       ring_status_q       <= status_hold_q;
     end
