@@ -92,3 +92,55 @@ tools-check:
 	@echo "tools-check: PASS, $(REQUIRED_TOOLS)"
 
 .PHONY: tools-check
+
+# Revision B0's RTL against revision A2's, with eqcheck on two references
+# written by gatesyn ref. Each patch in checks/equiv_a2/ puts back A2's
+# behaviour at one named difference in a copy of rtl/, and the proof covers
+# everything else. A2's RTL comes from release 1.5 (make r15-src, then its
+# make a2-src).
+EQUIV_A2_RUN = $(shell readlink -f $(BUILD))/equiv_a2
+EQUIV_A2_PATCHES = $(sort $(wildcard checks/equiv_a2/*.patch))
+R15_A2_DESIGN := $(R15_DIR)/build/a2/design.json
+
+$(R15_A2_DESIGN): $(R15_DIR)/Makefile
+	$(MAKE) -C $(R15_DIR) --no-print-directory a2-src
+
+equiv-a2: $(R15_A2_DESIGN) $(RTL_FILES) $(EQUIV_A2_PATCHES)
+	rm -rf $(EQUIV_A2_RUN)
+	mkdir -p $(EQUIV_A2_RUN)/in $(EQUIV_A2_RUN)/candidate
+	cp -r rtl $(EQUIV_A2_RUN)/candidate/
+	@for patch in $(EQUIV_A2_PATCHES); do \
+	  echo "equiv-a2: leaving out $$(head -1 $$patch)"; \
+	  patch -p1 -d $(EQUIV_A2_RUN)/candidate --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch; \
+	done
+	$(GATESYN) ref --top $(TOP) --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  -o $(EQUIV_A2_RUN)/in/golden.v --findings $(EQUIV_A2_RUN)/in/golden.findings \
+	  $(addprefix $(R15_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(R15_A2_DESIGN)"))["files"]))'))
+	$(GATESYN) tools/synth.tcl $(EQUIV_A2_RUN)/synth $(THREADS) $(addprefix +incdir+,$(RTL_INCLUDES)) \
+	  $(addprefix $(EQUIV_A2_RUN)/candidate/,$(RTL_FILES)) > $(EQUIV_A2_RUN)/synth.log 2>&1 \
+	  || { tail -5 $(EQUIV_A2_RUN)/synth.log; exit 1; }
+	cp $(EQUIV_A2_RUN)/synth/exu_synth.v $(EQUIV_A2_RUN)/in/candidate.v
+	cp -r $(EQUIV_A2_RUN)/synth/stages $(EQUIV_A2_RUN)/in/stages
+	printf '%s\n' "input_paths:" \
+	  "  - ['in/golden.v', 'in/golden.v.boxes']" \
+	  "  - ['in/candidate.v', 'in/golden.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(foreach lib,$(SLOW_LIBS),'$(lib)',)]" \
+	  "mode: settled" "coarse_cells: true" "clock: ['core_clk', 'ring_clk']" "control_rule: off" \
+	  "clock_gates: as_enables" "constants: {scan_en: 0, scan_mode: 0}" "hints: ['in/stages']" "report_json: 'report.json'" "log_file: 'eqcheck.log'" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" "threads: $(THREADS)" | sed 's/,]/]/' > $(EQUIV_A2_RUN)/job.yaml
+	cd $(EQUIV_A2_RUN) && $(EQCHECK) --config job.yaml
+	@echo "equiv-a2: PASS, rtl/ equals revision A2's RTL but for $(words $(EQUIV_A2_PATCHES)) named differences"
+
+.PHONY: equiv-a2
+
+# The same proof with no difference left out must fail
+equiv-a2-bad:
+	@if $(MAKE) --no-print-directory equiv-a2 EQUIV_A2_PATCHES= EQUIV_A2_RUN=$(shell readlink -f $(BUILD))/equiv_a2_bad \
+	    > $(BUILD)/equiv_a2_bad.log 2>&1; then \
+	  echo "equiv-a2-bad: FAIL, the proof passed with no difference left out"; exit 1; fi
+	@grep -q 'NOT-EQUIVALENT' $(BUILD)/equiv_a2_bad.log \
+	  || { echo "equiv-a2-bad: FAIL, the proof ended without an answer, see $(BUILD)/equiv_a2_bad.log"; exit 1; }
+	@echo "equiv-a2-bad: PASS, the proof finds the differences when none is left out"
+
+.PHONY: equiv-a2-bad
