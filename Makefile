@@ -221,8 +221,7 @@ scan-check: $(CHECK_NETLIST) checks/scan_shift.py checks/scan_shift_tb.sv $(CLOC
 	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan \
 	  --jobs $(CHECK_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan/check.log
 
-OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival \
-  skew-window a2-scan-check a2-reset-check-netlist a2-reset-arrival
+OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival skew-window
 
 own-checks:
 	@passed=0; failed=0; \
@@ -236,31 +235,21 @@ own-checks:
 
 .PHONY: scan-check reset-check reset-check-netlist own-checks
 
-# Whole sign-off from the RTL to GDS, of all three revisions
-# Every step runs even after one fails, and the target fails at the end. Each
-# revision's netlist is also proved equal to its RTL with the equivalence
-# check, whose proof, unlike sign-off's rtl check, rests on no random cycles.
+# Whole sign-off from the RTL to GDS
+# Every step runs even after one fails, and the target fails at the end. The
+# final netlist is also proved equal to its RTL with the equivalence check,
+# whose proof, unlike sign-off's rtl check, rests on no random cycles.
 SIGNOFF_DIR := $(BUILD)/signoff/exu
-A1_SIGNOFF_DIR := $(BUILD)/signoff/exu-a1
-A2_SIGNOFF_DIR := $(BUILD)/signoff/exu-a2
 SIGNOFF_THREADS := 8
-SIGNOFF_STEPS := signoff-a0 equiv-final signoff-a1 a1-equiv xor signoff-a2 a2-equiv a2-xor own-checks
+SIGNOFF_STEPS := signoff-exu equiv-final own-checks
 
-signoff-a0: power-sources-check
+signoff-exu: power-sources-check bench-src
 	signoff run signoff/exu.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
 equiv-final: $(FLOW_DIR)/final.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_RUN_NAME=equiv_final
 
-signoff-a1:
-	$(MAKE) --no-print-directory power-sources-check POWER_DEF=$(A1_FLOW_DIR)/final.def
-	signoff run signoff/exu_a1.toml -j $(SIGNOFF_THREADS) --out $(A1_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
-
-signoff-a2:
-	$(MAKE) --no-print-directory power-sources-check POWER_DEF=$(A2_FLOW_DIR)/final.def
-	signoff run signoff/exu_a2.toml -j $(SIGNOFF_THREADS) --out $(A2_SIGNOFF_DIR) $(SIGNOFF_FLAGS)
-
-signoff: layout a1-layout a1-synth a2-layout a2-synth
+signoff: layout bench-src
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
@@ -270,37 +259,31 @@ signoff: layout a1-layout a1-synth a2-layout a2-synth
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff signoff-a0 signoff-a1 signoff-a2 equiv-final
+.PHONY: signoff signoff-exu equiv-final
 
-# A revision's results against another build of them, byte for byte
+# The layout's results against another build of them, byte for byte
 COMPARE_FILES := synth/exu_synth.v flow/final.def flow/final.gds flow/final.v flow/final.spef flow/exu.lef
-COMPARE_NAME := compare-a0
 
-compare-a0:
-	@if [ -z "$(COMPARE_BUILD)" ]; then echo "$(COMPARE_NAME): FAIL, COMPARE_BUILD names no build"; exit 1; fi
+compare:
+	@if [ -z "$(COMPARE_BUILD)" ]; then echo "compare: FAIL, COMPARE_BUILD names no build"; exit 1; fi
 	@failed=0; \
 	for file in $(COMPARE_FILES); do \
 	  if cmp -s $(BUILD)/$$file $(COMPARE_BUILD)/$$file; then \
-	    echo "$(COMPARE_NAME): same     $$(sha256sum $(BUILD)/$$file | cut -c1-16)  $$file"; \
+	    echo "compare: same     $$(sha256sum $(BUILD)/$$file | cut -c1-16)  $$file"; \
 	  else \
-	    echo "$(COMPARE_NAME): DIFFERS  $$file"; failed=$$((failed + 1)); \
+	    echo "compare: DIFFERS  $$file"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "$(COMPARE_NAME): FAIL, $$failed files differ from $(COMPARE_BUILD)"; exit 1; fi; \
-	echo "$(COMPARE_NAME): PASS, $(words $(COMPARE_FILES)) files equal those of $(COMPARE_BUILD)"
+	if [ $$failed -ne 0 ]; then echo "compare: FAIL, $$failed files differ from $(COMPARE_BUILD)"; exit 1; fi; \
+	echo "compare: PASS, $(words $(COMPARE_FILES)) files equal those of $(COMPARE_BUILD)"
 
-compare-a1:
-	$(MAKE) --no-print-directory compare-a0 COMPARE_NAME=compare-a1 COMPARE_FILES="$(addprefix a1/,$(COMPARE_FILES))"
+.PHONY: compare
 
-compare-a2:
-	$(MAKE) --no-print-directory compare-a0 COMPARE_NAME=compare-a2 COMPARE_FILES="$(addprefix a2/,$(COMPARE_FILES))"
-
-.PHONY: compare-a0 compare-a1 compare-a2
+# The bench reads the patched sources that design.json names
+bench ci-signoff: bench-src
 
 include tb/bench.mk
 include eco/eco.mk
-include eco/layout.mk
-include checks/xor.mk
 include handoff.mk
 include tools/tools.mk
 include tools/gls.mk

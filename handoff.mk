@@ -10,76 +10,30 @@ SPARE_MAP := doc/spare_cells.csv
 HANDOFF_UNSIGNED ?=
 HANDOFF_OPTIONS := $(if $(HANDOFF_UNSIGNED),--unsigned)
 
-# Revision A1, the metal-only respin
-A1_FLOW_DIR := $(BUILD)/a1/flow
-A1_SIGNOFF_DIR := $(BUILD)/signoff/exu-a1
-A1_XOR_REPORT := $(BUILD)/a1/xor/xor.rpt
-
-# Revision A2, the second metal-only respin
-A2_FLOW_DIR := $(BUILD)/a2/flow
-A2_SIGNOFF_DIR := $(BUILD)/signoff/exu-a2
-A2_XOR_REPORT := $(BUILD)/a2/xor/xor.rpt
-
 # SDF views at slow and fast, as timing writes them and with the SRAM checks
 # mapped for the kit's model, and the flops whose timing checks are off
-HANDOFF_SDF = $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(BUILD)/gls/$(1)/sdf/exu_$(corner).sdf \
-  $(BUILD)/gls/$(1)/sdf/exu_$(corner)_sim.sdf) gls/exempt.txt
+HANDOFF_SDF := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(BUILD)/gls/b0/sdf/exu_$(corner).sdf \
+  $(BUILD)/gls/b0/sdf/exu_$(corner)_sim.sdf) gls/exempt.txt
 
-# Inputs of each revision
-HANDOFF_FLOW_A0 := $(FLOW_DIR)
-HANDOFF_SIGNOFF_A0 := $(SIGNOFF_DIR)
-HANDOFF_EXTRA_A0 := $(call HANDOFF_SDF,a0)
-HANDOFF_FLOW_A1 := $(A1_FLOW_DIR)
-HANDOFF_SIGNOFF_A1 := $(A1_SIGNOFF_DIR)
-HANDOFF_EXTRA_A1 := $(A1_XOR_REPORT) $(call HANDOFF_SDF,a1)
-HANDOFF_FLOW_A2 := $(A2_FLOW_DIR)
-HANDOFF_SIGNOFF_A2 := $(A2_SIGNOFF_DIR)
-HANDOFF_EXTRA_A2 := $(A2_XOR_REPORT) $(call HANDOFF_SDF,a2)
-
-# Block views of a layout folder, one session a corner, as for revision A0
-# $(1) is the layout folder.
-define view_rules
-$(1)/$(TOP).lef: $(1)/6_final.odb flow/config.tcl flow/views.tcl
-	rm -f $$@
-	FLOW_DIR=$(1) VIEW=lef VIEW_THREADS=$(HANDOFF_THREADS) \
-	  $$(PNR_RUN) flow/views.tcl 2>&1 | tee $(1)/views_lef.log
-	test -s $$@
-
-$(1)/$(TOP)_%.lib: $(1)/6_final.odb flow/config.tcl flow/views.tcl $(SDC_FILES)
-	rm -f $$@
-	FLOW_DIR=$(1) VIEW=$$* VIEW_THREADS=$(HANDOFF_THREADS) \
-	  $$(PNR_RUN) flow/views.tcl 2>&1 | tee $(1)/views_$$*.log
-	test -s $$@
-endef
-
-$(eval $(call view_rules,$(A1_FLOW_DIR)))
-$(eval $(call view_rules,$(A2_FLOW_DIR)))
-
-a1-views: $(A1_FLOW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(A1_FLOW_DIR)/$(TOP)_$(corner).lib)
-a2-views: $(A2_FLOW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(A2_FLOW_DIR)/$(TOP)_$(corner).lib)
-
-# Hand-off folders
-# Each folder is filled in a staging folder and moved into place only when
-# every input is present and every step has passed. The layouts, views and
-# sign-off reports are taken as built, never rebuilt from here: make layout,
-# make a1-layout, make a1-views, their A2 counterparts and each revision's
-# sign-off come first.
-handoff: handoff-A0 handoff-A1 handoff-A2
-
-handoff-A0 handoff-A1 handoff-A2: handoff-%: flow/handoff.py flow/write_sdc.tcl
-	@echo "handoff: revision $* from $(HANDOFF_FLOW_$*)"
-	python3 flow/handoff.py --revision $* --flow-dir $(HANDOFF_FLOW_$*) --signoff-dir $(HANDOFF_SIGNOFF_$*) \
-	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_EXTRA_$*)) $(HANDOFF_OPTIONS)
-	rm -rf $(HANDOFF_DIR)/$*.stage $(HANDOFF_DIR)/logs/$*
-	mkdir -p $(HANDOFF_DIR)/$*.stage $(HANDOFF_DIR)/logs/$*
+# Hand-off folder
+# The folder is filled in a staging folder and moved into place only when
+# every input is present and every step has passed. The layout, views and
+# sign-off report are taken as built, never rebuilt from here: make layout,
+# make sdf and make signoff come first.
+handoff: flow/handoff.py flow/write_sdc.tcl
+	@echo "handoff: revision B0 from $(FLOW_DIR)"
+	python3 flow/handoff.py --revision B0 --flow-dir $(FLOW_DIR) --signoff-dir $(SIGNOFF_DIR) \
+	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_SDF)) $(HANDOFF_OPTIONS)
+	rm -rf $(HANDOFF_DIR)/B0.stage $(HANDOFF_DIR)/logs/B0
+	mkdir -p $(HANDOFF_DIR)/B0.stage $(HANDOFF_DIR)/logs/B0
 	@for mode in $(HANDOFF_MODES); do \
-	  sdc=$(HANDOFF_DIR)/$*.stage/$(TOP)_$$mode.sdc; \
-	  log=$(HANDOFF_DIR)/logs/$*/write_sdc_$$mode.log; \
+	  sdc=$(HANDOFF_DIR)/B0.stage/$(TOP)_$$mode.sdc; \
+	  log=$(HANDOFF_DIR)/logs/B0/write_sdc_$$mode.log; \
 	  echo "handoff: writing $$sdc"; \
-	  FLOW_DIR=$(HANDOFF_FLOW_$*) SDC_IN=constraints/$$mode.sdc SDC_OUT=$$sdc SDC_THREADS=$(HANDOFF_THREADS) \
+	  FLOW_DIR=$(FLOW_DIR) SDC_IN=constraints/$$mode.sdc SDC_OUT=$$sdc SDC_THREADS=$(HANDOFF_THREADS) \
 	    $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/write_sdc.tcl > $$log 2>&1 \
 	    || { tail -5 $$log; echo "handoff: FAIL, see $$log"; exit 1; }; \
-	  FLOW_DIR=$(HANDOFF_FLOW_$*) SDC_IN=$$sdc SDC_THREADS=$(HANDOFF_THREADS) \
+	  FLOW_DIR=$(FLOW_DIR) SDC_IN=$$sdc SDC_THREADS=$(HANDOFF_THREADS) \
 	    $(OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/write_sdc.tcl > $$log.reread 2>&1 \
 	    || { tail -5 $$log.reread; echo "handoff: FAIL, see $$log.reread"; exit 1; }; \
 	  written=$$(grep '^write_sdc: worst' $$log || true); \
@@ -89,11 +43,11 @@ handoff-A0 handoff-A1 handoff-A2: handoff-%: flow/handoff.py flow/write_sdc.tcl
 	    echo "$$written"; echo "$$reread"; exit 1; fi; \
 	  echo "$$written" | sed "s/^write_sdc:/handoff: $(TOP)_$$mode.sdc read back,/"; \
 	done
-	python3 flow/handoff.py --revision $* --flow-dir $(HANDOFF_FLOW_$*) --signoff-dir $(HANDOFF_SIGNOFF_$*) \
-	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_EXTRA_$*)) $(HANDOFF_OPTIONS) --stage $(HANDOFF_DIR)/$*.stage
-	rm -rf $(HANDOFF_DIR)/$*
-	mv $(HANDOFF_DIR)/$*.stage $(HANDOFF_DIR)/$*
-	@echo "handoff: revision $* in $(HANDOFF_DIR)/$*"
+	python3 flow/handoff.py --revision B0 --flow-dir $(FLOW_DIR) --signoff-dir $(SIGNOFF_DIR) \
+	  --spare-map $(SPARE_MAP) $(addprefix --extra ,$(HANDOFF_SDF)) $(HANDOFF_OPTIONS) --stage $(HANDOFF_DIR)/B0.stage
+	rm -rf $(HANDOFF_DIR)/B0
+	mv $(HANDOFF_DIR)/B0.stage $(HANDOFF_DIR)/B0
+	@echo "handoff: revision B0 in $(HANDOFF_DIR)/B0"
 
 # IR feed points of the sign-off configuration, from the final DEF
 # The DEF is read as it stands. It is not a prerequisite, so that a stale
@@ -134,4 +88,4 @@ reset-arrival: checks/reset_arrival.tcl
 	if [ $$failed -ne 0 ]; then echo "reset-arrival: FAIL, see $(RESET_ARRIVAL_DIR)"; exit 1; fi; \
 	echo "reset-arrival: PASS in $(RESET_ARRIVAL_MODES) at $(RESET_ARRIVAL_CORNERS)"
 
-.PHONY: a1-views a2-views handoff handoff-A0 handoff-A1 handoff-A2 power-sources power-sources-check reset-arrival
+.PHONY: handoff power-sources power-sources-check reset-arrival

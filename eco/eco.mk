@@ -22,3 +22,18 @@ bench-b0: bench-src
 	python3 $(BENCH_SRC)/tb/run_bench.py --design design.json --jobs $(BENCH_JOBS) --out build/bench
 
 .PHONY: bench-src bench-b0
+
+# Release 1.5, from which revisions A0, A1 and A2 are rebuilt, unpacked from
+# its commit into a folder of its own with a build folder inside it
+R15_COMMIT := 42e7687
+R15_DIR := $(BUILD)/r15
+
+$(R15_DIR)/Makefile:
+	rm -rf $(R15_DIR)
+	mkdir -p $(R15_DIR)
+	git archive $(R15_COMMIT) | tar -x -C $(R15_DIR)
+	mkdir -p $(R15_DIR)/build
+
+r15-src: $(R15_DIR)/Makefile
+
+.PHONY: r15-src

@@ -1,6 +1,12 @@
 include = ["signoff/exu.limits.toml", "signoff/exu_common.toml"]
 design = "design.json"
 
+# Workload power at typical, in func122 with the workload and window of
+# [power], the revision B0 budget
+[[goal]]
+figure = "power_mw"
+max = 24.0
+
 [files]
 synth = "build/synth/exu_synth.v"
 def = "build/flow/final.def"
