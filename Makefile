@@ -282,6 +282,16 @@ compare:
 # The bench reads the patched sources that design.json names
 bench ci-signoff: bench-src
 
+# Power by group from the sign-off run's power instances, and clock gating
+# by unit from the final netlist
+POWER_GROUPS_OUT := $(BUILD)/power_groups.rst
+
+power-groups: checks/power_groups.py
+	python3 checks/power_groups.py --instances $(SIGNOFF_DIR)/power/instances.tsv --netlist $(FLOW_DIR)/final.v \
+	  --name B0 --out $(POWER_GROUPS_OUT)
+
+.PHONY: power-groups
+
 include tb/bench.mk
 include eco/eco.mk
 include handoff.mk

@@ -19,3 +19,4 @@ bench-matrix: bench checks/bench_matrix.py
 	test $$failed -eq 0
 
 .PHONY: bench-matrix
+
