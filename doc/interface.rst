@@ -6,6 +6,11 @@ This page describes everything that you can see at the ports and registers of
 reference model. Timing numbers are in cycles of ``core_clk`` unless a ring
 cycle is named.
 
+The sections up to Resets describe revision A0. Revisions A1 and A2 change
+what their own sections state. Revision B0, the current design, has the
+function of revision A2, with the status word kept whole through any core
+reset and IMEM read only when the bundle changes (see Revision B0).
+
 Ports
 -----
 
@@ -1093,3 +1098,71 @@ existing compare gives 1 for hold, so the strobe passes through a spare
 inverter on each side of its flop, and the new flops' clears come from the
 link reset through a pair of spare inverters, which keeps that net within the
 fanout limit of 8.
+
+Revision B0
+-----------
+
+Revision B0 is a full-layer revision with the function, ports and outline
+of revision A2. The Revision A1 and Revision A2 sections hold for B0 as
+written, apart from the two changes below. Nothing else that you can see at
+the ports or in the ring's bytes changes, and the figures of the status
+handshake are A2's.
+
+Status at a core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset structure of revision A2 stays. Either port clears both ends of
+each handshake and the strobe, each end is released in its own clock, and
+the minimum reset lengths are those of the Resets section. B0 changes how
+``ring_status_q`` takes a word and when ``status_hold_q`` may reload:
+
+- ``ring_status_q`` and its saturation flags are clocked through a clock
+  gate whose enable is ``status_strobe_q``. The gate's latch samples the
+  strobe once for every bit, so a ``ring_clk`` edge either loads the whole
+  word or keeps the whole word.
+- ``status_hold_q`` loads only while the core link reset is released. The
+  reset synchronizer's flop falls ahead of the handshake's compare, so from
+  the assertion of ``core_rst_n`` on the word in flight stays as it was sent,
+  and the core's status in reset never reaches the holding register.
+
+What the first ``ring_clk`` edge after a core reset leaves in
+``ring_status_q`` therefore depends on how long before it ``core_rst_n``
+falls (the lead), where the strobe is set at that edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lead before the ``ring_clk`` edge
+     - ``ring_status_q`` after the edge, until the first word after the release
+   * - 4.5 ns or more
+     - the last word loaded before the reset
+   * - less than 4.5 ns
+     - either the last word loaded before the reset or the word in flight, whole. The shorter the lead, the more likely the word in flight
+
+No lead leaves a mix of the two words, an unknown bit, or the core's status
+in reset. Where the strobe is not set at that edge, no word was in flight
+and the last word stays. The 4.5 ns is A2's bound and holds at every
+corner. The own checks and the simulation with delays in the run records
+show these outcomes on the RTL and on the final netlist. The table of
+resets in the Revision A2 section holds for B0 as written, with "a reset
+asserted before an edge" read as above.
+
+A ring reset with ``core_clk`` stopped or slow sends nothing to the core, as
+in revision A2, and the core does not run an old control word again when
+its clock returns.
+
+IMEM reads
+~~~~~~~~~~
+
+In revision B0 fetch reads IMEM only when the bundle can have changed: on the
+first fetch after every start, and whenever the fetch address differs from
+the previous fetch address. In every other cycle both IMEM macros are left
+disabled, and they hold their output, which the bundle register takes as
+before. A one-bundle loop, such as a loop that waits for a sample or a
+filter kernel whose body is one bundle, reads its bundle once.
+
+AXI reads and writes of IMEM are served only while the core is halted, and
+they change the macros' outputs. The first fetch after every start therefore
+reads IMEM even where its address equals the last one fetched before the
+halt. Programs see no difference from revision A2.
+
