@@ -344,3 +344,48 @@ Only spare cells and metal may change. No cell is added, moved or resized,
 and a layout XOR must show every layer below Metal1, contacts included,
 identical to A0. Each change is a script on the routed A0 database, proved
 equivalent to the changed RTL and signed off again at the same targets.
+
+Revision B0
+-----------
+
+Revision B0 is a full-layer revision with revision A2's function and pins,
+the same outline, macro sizes and supply feed points, so that the chip takes
+it with new views and no change at its boundary. The RTL, the flow and the
+sign-off configuration of level ``exu`` describe B0, and revisions A0, A1 and
+A2 are rebuilt from release 1.5's commit. B0's bench is the release 1.5
+bench with the A1 and A2 bench and model patches applied. B0 makes six
+changes:
+
+1. A1's rounding and saturation flags and A2's registered status strobe are
+   ordinary RTL, and no net is preserved for a metal-only change. The spare
+   grid stays at 3% and 100 um for B0's own metal-only changes.
+2. Status at a core reset. A2's reset structure, minimum lengths and
+   outcomes stay. ``ring_status_q`` is clocked through a clock gate that the
+   strobe enables, so that one latch decides at the edge whether the whole
+   word loads, and ``status_hold_q`` loads only while the core link reset is
+   released, so that the word in flight stays as sent. Any core reset then
+   leaves either the last word or the word in flight, whole.
+3. Fetch power. IMEM is read on the first fetch after every start and
+   whenever the fetch address differs from the previous one, so a
+   one-bundle loop reads it once. AXI accesses to IMEM while halted move the
+   macros' outputs, which is why every start reads afresh.
+4. Clock power. Each group of registers that keeps its value for a material
+   part of the workload or of normal use gets a clock gate whose enable is
+   exactly the cycle in which the registers load, so that the equivalence
+   check proves it, placed near the root of its group except where it would
+   lengthen the clock path of a critical register. The spare flops sit
+   behind a clock gate held off, which a metal-only change can open.
+5. Tie-offs. Tie nets are split into one tie cell for each group of at most
+   eight nearby loads before any repair sees them, so that no buffer or
+   inverter outside the spare clusters is fed by tie cells alone.
+6. Routing. Global route ends with no overflow at the placement and routing
+   stages, without the congestion allowance. The TopMetal1 straps are the
+   supply pins and stay, so the fix works on the channel, its rows, the via
+   stacks at its mouth and the placement of the capture registers.
+
+B0 meets every target above, and its workload power in ``func122`` at
+typical is at most 24.0 mW, against A2's 30.31 mW in release 1.5. The power
+of A2 by group was 11.4 mW in flops (decode 1.8, fetch 1.3, the X and Y pin
+and capture registers 2.4, AXI 0.9), 5.6 mW in clock-tree buffers, 10.7 mW
+in the macros (7.5 mW of it in IMEM's two) and 2.4 mW in other cells
+(``make power-groups`` on release 1.5's A2).
