@@ -2,23 +2,11 @@
 
 `timescale 1ns / 1ps
 
-// Second flop of the ring side's status compare
-`ifdef REVISION_A2
-`define SKEW_PAIR_FLOP status_taken_q
-`else
-`define SKEW_PAIR_FLOP status_seen_q
-`endif
-
 module exu_skew_window_tb;
 
-`ifdef REVISION_A2
-  localparam string REVISION = "A2";
-  localparam string PAIR_NAME = "status_taken_q";
-`else
-  localparam string REVISION = "A1";
-  localparam string PAIR_NAME = "status_seen_q";
-`endif
   localparam string SYNC_NAME = "u_status_req_sync.stable";
+  localparam string PAIR_NAME = "status_taken_q";
+  localparam string STROBE_NAME = "status_strobe_q";
 
   localparam real CORE_PERIOD = 8.68;
   localparam real RING_PERIOD = 40.0;
@@ -27,7 +15,7 @@ module exu_skew_window_tb;
   localparam real FORCE_LEAD = 0.1;
   localparam real RESET_LAG = 0.1;
   localparam int  RESET_CYCLES = 8;
-  localparam int  TRIALS = 2;
+  localparam int  TRIALS = 3;
   localparam int  WORD_SEARCH_EDGES = 40;
   localparam int  FIRST_WORD_EDGES = 16;
   localparam int  PROGRAM_BUNDLES = 64;
@@ -101,7 +89,8 @@ module exu_skew_window_tb;
   wire [14:0] status_hold = dut.u_ring.status_hold_q;
   wire        acknowledge = dut.u_ring.status_seen_q;
   wire        sync_flop   = dut.u_ring.u_status_req_sync.stable;
-  wire        pair_flop   = dut.u_ring.`SKEW_PAIR_FLOP;
+  wire        pair_flop   = dut.u_ring.status_taken_q;
+  wire        strobe      = dut.u_ring.status_strobe_q;
 
   // Time of the last change of ring_status_q
   realtime status_change_time;
@@ -213,8 +202,12 @@ module exu_skew_window_tb;
   end
 
   // One trial: find the word, force one flop ahead of the edge, reset behind it
+  // Trials 1 and 2 force a flop of the compare low, as a clear that arrives
+  // early. Trial 3 makes the strobe unknown across the edge that loads the
+  // word in flight, as a clear that reaches the bits at different times.
   task automatic run_trial(int index, ref trial_t trial);
     bit          found = 1'b0;
+    bit          at_load;
     logic        toggle;
     logic [1:0]  flops;
     realtime     force_time;
@@ -222,7 +215,8 @@ module exu_skew_window_tb;
     bit          released = 1'b0;
     int          edges_after = 0;
 
-    trial.forced = index == 0 ? SYNC_NAME : PAIR_NAME;
+    at_load = index == 2;
+    trial.forced = index == 0 ? SYNC_NAME : index == 1 ? PAIR_NAME : STROBE_NAME;
     trial.verdict = TRIAL_PASS;
     trial.first_word_edge = -1;
 
@@ -252,12 +246,28 @@ module exu_skew_window_tb;
       return;
     end
 
-    // Force one flop of the compare low just ahead of the next ring edge
+    // Wait for the strobe of the next word, which loads at the edge after it
+    if (at_load) begin
+      found = 1'b0;
+      for (int edge_count = 0; edge_count < WORD_SEARCH_EDGES && !found; edge_count++) begin
+        @(negedge ring_clk);
+        found = strobe === 1'b1;
+      end
+      if (!found) begin
+        mark(trial, TRIAL_VOID, $sformatf("%s was not set in %0d ring edges after W", STROBE_NAME, WORD_SEARCH_EDGES));
+        return;
+      end
+    end
+
+    // Force ahead of the next ring edge
     #(RING_PERIOD / 2 - FORCE_LEAD);
     force_time = $realtime;
     flops = {sync_flop, pair_flop};
     trial.next_word = status_hold;
-    if (flops !== 2'b11) begin
+    if (at_load && strobe !== 1'b1) begin
+      mark(trial, TRIAL_VOID, $sformatf("%s held %b at the forced edge, not 1", STROBE_NAME, strobe));
+    end
+    if (!at_load && flops !== 2'b11) begin
       mark(trial, TRIAL_VOID, $sformatf("%s and %s held %b/%b at the forced edge, not 1/1",
                                         SYNC_NAME, PAIR_NAME, flops[1], flops[0]));
     end
@@ -265,10 +275,13 @@ module exu_skew_window_tb;
       mark(trial, TRIAL_VOID, $sformatf("the next word W' equals W (0x%04h), so a load could not be seen",
                                         trial.word));
     end
-    $display("skew-window: forcing %s low at %t, flops %b/%b, W 0x%04h, W' 0x%04h in status_hold_q",
-             trial.forced, force_time, flops[1], flops[0], trial.word, trial.next_word);
-    if (index == 0) force dut.u_ring.u_status_req_sync.stable = 1'b0;
-    else force dut.u_ring.`SKEW_PAIR_FLOP = 1'b0;
+    $display("skew-window: forcing %s %s at %t, flops %b/%b, W 0x%04h, W' 0x%04h in status_hold_q",
+             trial.forced, at_load ? "unknown" : "low", force_time, flops[1], flops[0], trial.word, trial.next_word);
+    case (index)
+      0: force dut.u_ring.u_status_req_sync.stable = 1'b0;
+      1: force dut.u_ring.status_taken_q = 1'b0;
+      default: force dut.u_ring.status_strobe_q = 1'bx;
+    endcase
 
     @(posedge ring_clk);
     trial.edge_time = $realtime;
@@ -286,9 +299,27 @@ module exu_skew_window_tb;
     $display("skew-window: ring edge at %t, core_rst_n asserted at %t", trial.edge_time, $realtime);
     #RESET_LAG;
     release dut.u_ring.u_status_req_sync.stable;
-    release dut.u_ring.`SKEW_PAIR_FLOP;
+    release dut.u_ring.status_taken_q;
 
-    trial.held = trial.word;
+    // Leave the strobe at its cleared value, since the reset's edge has passed
+    if (at_load) begin
+      force dut.u_ring.status_strobe_q = 1'b0;
+      release dut.u_ring.status_strobe_q;
+    end
+
+    // The unknown strobe may keep W or load W', but only whole
+    trial.held = ring_status;
+    if (at_load) begin
+      if (^ring_status === 1'bx) begin
+        mark(trial, TRIAL_FAIL, $sformatf("ring_status_q took unknown bits, %b", ring_status));
+      end else if (ring_status !== trial.word && ring_status !== trial.next_word) begin
+        mark(trial, TRIAL_FAIL, $sformatf("ring_status_q took 0x%04h, a mix of W and W'", ring_status));
+      end
+      $display("skew-window: ring_status_q holds 0x%04h after the edge (%s)", ring_status,
+               ring_status === trial.word ? "W kept" : ring_status === trial.next_word ? "W' loaded" : "neither");
+    end else if (ring_status !== trial.word) begin
+      mark(trial, TRIAL_FAIL, $sformatf("ring_status_q loaded 0x%04h at the edge", ring_status));
+    end
     trial.changed_time = -1;
     trial.samples = 0;
     fork
@@ -308,7 +339,7 @@ module exu_skew_window_tb;
         $display("skew-window: ring capture at %t read 0x%04h", capture_time, trial.port_word);
       end
 
-      // Compare ring_status_q with W at every ring cycle until the next word is loaded
+      // Compare ring_status_q with the word after the edge at every ring cycle until the next word is loaded
       begin
         forever begin
           @(negedge ring_clk);
@@ -319,7 +350,7 @@ module exu_skew_window_tb;
             break;
           end
           trial.samples++;
-          if (ring_status !== trial.word && trial.changed_time < 0) begin
+          if (ring_status !== trial.held && trial.changed_time < 0) begin
             trial.held = ring_status;
             trial.changed_time = status_change_time;
           end
@@ -336,10 +367,9 @@ module exu_skew_window_tb;
     end
     if (trial.changed_time >= 0) begin
       mark(trial, TRIAL_FAIL, $sformatf("ring_status_q loaded 0x%04h at %0t", trial.held, trial.changed_time));
-      $display("skew-window: ring_status_q loaded 0x%04h at %t, in place of W 0x%04h",
-               trial.held, trial.changed_time, trial.word);
+      $display("skew-window: ring_status_q loaded 0x%04h at %t during the reset", trial.held, trial.changed_time);
     end
-    if (trial.port_word !== trial.word) begin
+    if (trial.port_word !== trial.held) begin
       mark(trial, TRIAL_FAIL, $sformatf("the ring read 0x%04h", trial.port_word));
     end
     if (trial.first_word_edge < 0) begin
@@ -347,8 +377,8 @@ module exu_skew_window_tb;
       return;
     end
     if (trial.changed_time < 0) begin
-      $display("skew-window: ring_status_q held W 0x%04h in all %0d samples up to the first word after the release",
-               trial.word, trial.samples);
+      $display("skew-window: ring_status_q held 0x%04h in all %0d samples up to the first word after the release",
+               trial.held, trial.samples);
     end
     $display("skew-window: first word after the release, 0x%04h, loaded at %t, ring edge %0d after core_rst_n rose",
              trial.first_word, trial.first_word_time, trial.first_word_edge);
@@ -374,7 +404,7 @@ module exu_skew_window_tb;
     $timeformat(-9, 3, " ns", 0);
     keep_halted = $test$plusargs("keep_halted");
     void'($value$plusargs("toggle=%d", wanted_toggle));
-    $display("skew-window: revision %s, compare flops %s and %s", REVISION, SYNC_NAME, PAIR_NAME);
+    $display("skew-window: compare flops %s and %s, strobe %s", SYNC_NAME, PAIR_NAME, STROBE_NAME);
 
     // Reset both domains after time zero
     #1;
@@ -389,7 +419,7 @@ module exu_skew_window_tb;
     $display("skew-window: loading a loop of %0d bundles", BRANCH_BUNDLE + 4);
     axi_write_program();
 
-    // Trials: one forces each flop of the compare
+    // Trials: one forces each flop of the compare, one the strobe
     for (int index = 0; index < TRIALS; index++) begin
       run_trial(index, trials[index]);
       if (trials[index].verdict == TRIAL_VOID) void_trials++;
@@ -399,12 +429,12 @@ module exu_skew_window_tb;
 
     if (void_trials != 0) begin
       $error("skew-window: %0d of %0d trials void", void_trials, TRIALS);
-      $display("SKEW-WINDOW VOID (revision %s: %s)", REVISION, details);
+      $display("SKEW-WINDOW VOID (%s)", details);
     end else if (failed != 0) begin
       $error("skew-window: %0d of %0d trials failed", failed, TRIALS);
-      $display("SKEW-WINDOW FAIL (revision %s: %s)", REVISION, details);
+      $display("SKEW-WINDOW FAIL (%s)", details);
     end else begin
-      $display("SKEW-WINDOW PASS (revision %s: %s)", REVISION, details);
+      $display("SKEW-WINDOW PASS (%s)", details);
     end
     $finish;
   end
