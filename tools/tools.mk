@@ -82,6 +82,10 @@ define skew_sim
 	fi
 endef
 
+# Zero-delay simulation of one own check: $(1) names the top, $(2) the files
+check_sim = $(SIM) sim -nospecify --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) \
+  --build-threads $(CHECK_THREADS) --top $(1) $(2)
+
 # Require the installed design tools
 REQUIRED_TOOLS := signoff $(GATESYN) $(PNR) $(EQCHECK) $(SIM) verilator openroad klayout
 
