@@ -221,7 +221,8 @@ scan-check: $(CHECK_NETLIST) checks/scan_shift.py checks/scan_shift_tb.sv $(CLOC
 	python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --out $(CHECKS_DIR)/scan \
 	  --jobs $(CHECK_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan/check.log
 
-OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival skew-window
+OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival skew-window \
+  skew-window-bad-sync skew-window-bad-enable status-reset status-reset-bad-sync imem-reads imem-reads-bad
 
 own-checks:
 	@passed=0; failed=0; \
@@ -298,6 +299,7 @@ include handoff.mk
 include tools/tools.mk
 include tools/gls.mk
 include checks/skew_window.mk
+include checks/own_tests.mk
 include gls/gls.mk
 include gls/reset_window.mk
 include flow/tieoffs.mk
