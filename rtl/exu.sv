@@ -129,6 +129,7 @@ module exu
   logic         imem_hold;
   logic         axi_imem_busy;
   logic         fetch_en;
+  logic         fetch_read;
   logic [8:0]   fetch_addr;
   logic [127:0] fetch_bundle;
   logic [127:0] bundle;
@@ -166,6 +167,7 @@ module exu
     .core_running       (core_running),
     .imem_hold          (imem_hold),
     .fetch_en           (fetch_en),
+    .fetch_read         (fetch_read),
     .fetch_addr         (fetch_addr),
     .fetch_bundle       (fetch_bundle),
     .bundle             (bundle),
@@ -479,6 +481,7 @@ module exu
     .mem_rst_n      (core_mem_rst_n),
     .scan_en        (scan_en),
     .fetch_en       (fetch_en),
+    .fetch_read     (fetch_read),
     .fetch_addr     (fetch_addr),
     .fetch_bundle   (fetch_bundle),
     .axi_req        (imem_req),

@@ -25,6 +25,7 @@ module exu_fetch (
 
   // Instruction memory
   output logic         fetch_en,
+  output logic         fetch_read,
   output logic [8:0]   fetch_addr,
   input  logic [127:0] fetch_bundle,
 
@@ -73,6 +74,7 @@ module exu_fetch (
   // Pipeline state
 
   logic         fetch_en_q;
+  logic         fetch_read_q;
   logic [8:0]   fetch_addr_q;
   logic         f1_valid;
   logic         f1_cancel;
@@ -129,13 +131,34 @@ module exu_fetch (
     end
   end
 
-  // Drive the IMEM pins from registers. The enable is cleared by the early
+  // Read IMEM on the first fetch after a start and whenever the address
+  // moves. A fetch at the previous address takes the word that the macro
+  // holds, which is safe because AXI reaches IMEM only while fetch is idle.
+  logic next_read;
+
+  always_comb begin
+    if (start) begin
+      next_read = 1'b1;
+    end else if (branch_taken) begin
+      next_read = (branch_target != fetch_addr_q);
+    end else if (loop_repeat[1]) begin
+      next_read = (loop_start_q[1] != fetch_addr_q);
+    end else if (loop_repeat[0]) begin
+      next_read = (loop_start_q[0] != fetch_addr_q);
+    end else begin
+      next_read = 1'b1;
+    end
+  end
+
+  // Drive the IMEM pins from registers. The enables are cleared by the early
   // reset, two edges before the rest of the core.
   always_ff @(posedge clk) begin
     if (!mem_rst_n) begin
-      fetch_en_q <= 1'b0;
+      fetch_en_q   <= 1'b0;
+      fetch_read_q <= 1'b0;
     end else begin
-      fetch_en_q <= fetch_next;
+      fetch_en_q   <= fetch_next;
+      fetch_read_q <= fetch_next && next_read;
     end
   end
 
@@ -144,6 +167,7 @@ module exu_fetch (
   end
 
   assign fetch_en   = fetch_en_q;
+  assign fetch_read = fetch_read_q;
   assign fetch_addr = fetch_addr_q;
 
   // Capture the bundle at the end of F1. It loads in every cycle, with no hold

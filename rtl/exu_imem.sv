@@ -7,6 +7,7 @@ module exu_imem (
   input  logic         scan_en,
 
   input  logic         fetch_en,
+  input  logic         fetch_read,
   input  logic [8:0]   fetch_addr,
   output logic [127:0] fetch_bundle,
 
@@ -67,7 +68,7 @@ module exu_imem (
   end
 
   // Share macro pins with fetch
-  assign macro_enable = {2{fetch_en}} | pin_en_q;
+  assign macro_enable = {2{fetch_read}} | pin_en_q;
   assign macro_write  = pin_we_q && !fetch_en;
   assign macro_addr   = fetch_en ? fetch_addr : pin_addr_q;
   assign macro_bytes  = pin_half_q ? {pin_strb_q, 4'h0} : {4'h0, pin_strb_q};
