@@ -35,8 +35,28 @@ module exu_bypass (
       row    <= result_row[s];
     end
 
-    // Age into B(s,1) every cycle
-    always_ff @(posedge clk) begin
+    // Age into B(s,1) in the cycle after B(s,0) loads, since B(s,1) already
+    // holds B(s,0) in any other cycle. The flag is set through reset, so that
+    // B(s,1) copies B(s,0) there as it does on the free clock.
+    logic moved_q;
+    logic stage1_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        moved_q <= 1'b1;
+      end else begin
+        moved_q <= result_valid[s];
+      end
+    end
+
+    exu_clock_gate u_stage1_gate (
+      .clk         (clk),
+      .enable      (moved_q),
+      .test_enable (scan_en),
+      .gated_clk   (stage1_clk)
+    );
+
+    always_ff @(posedge stage1_clk) begin
       stage1 <= stage0;
     end
 
