@@ -395,6 +395,7 @@ module exu
   logic        imem_req;
   logic        xmem_req;
   logic        ymem_req;
+  logic        mem_updated;
   logic        mem_we;
   logic [10:0] mem_addr;
   logic [31:0] mem_wdata;
@@ -426,6 +427,7 @@ module exu
   exu_axi_slave u_axi (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .s_axi_awid    (s_axi_awid),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awlen   (s_axi_awlen),
@@ -460,6 +462,7 @@ module exu
     .imem_req      (imem_req),
     .xmem_req      (xmem_req),
     .ymem_req      (ymem_req),
+    .mem_updated   (mem_updated),
     .mem_we        (mem_we),
     .mem_addr      (mem_addr),
     .mem_wdata     (mem_wdata),
@@ -485,6 +488,7 @@ module exu
     .fetch_addr     (fetch_addr),
     .fetch_bundle   (fetch_bundle),
     .axi_req        (imem_req),
+    .axi_updated    (mem_updated),
     .axi_we         (mem_we),
     .axi_addr       (mem_addr),
     .axi_wdata      (mem_wdata),
@@ -506,6 +510,7 @@ module exu
     .core_wdata     (x_wdata),
     .core_rdata     (x_rdata),
     .axi_req        (xmem_req),
+    .axi_updated    (mem_updated),
     .axi_we         (mem_we),
     .axi_addr       (mem_addr),
     .axi_wdata      (mem_wdata),
@@ -527,6 +532,7 @@ module exu
     .core_wdata     (y_wdata),
     .core_rdata     (y_rdata),
     .axi_req        (ymem_req),
+    .axi_updated    (mem_updated),
     .axi_we         (mem_we),
     .axi_addr       (mem_addr),
     .axi_wdata      (mem_wdata),

@@ -3,6 +3,7 @@
 module exu_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  s_axi_awid,
   input  logic [15:0] s_axi_awaddr,
@@ -44,6 +45,7 @@ module exu_axi_slave (
   output logic        imem_req,
   output logic        xmem_req,
   output logic        ymem_req,
+  output logic        mem_updated,
   output logic        mem_we,
   output logic [10:0] mem_addr,
   output logic [31:0] mem_wdata,
@@ -208,22 +210,12 @@ module exu_axi_slave (
     if (!rst_n) begin
       state_q       <= IDLE;
       write_q       <= 1'b0;
-      last_write_q  <= 1'b0;
       chosen_imem_q <= 1'b0;
       imem_open_q   <= 1'b0;
       awready_q     <= 1'b0;
       arready_q     <= 1'b0;
       wready_q      <= 1'b0;
       bvalid_q      <= 1'b0;
-      id_q          <= '0;
-      resp_q        <= RESP_OKAY;
-      target_q      <= '0;
-      offset_q      <= '0;
-      size_q        <= '0;
-      burst_q       <= '0;
-      wrap_mask_q   <= '0;
-      count_q       <= '0;
-      issue_done_q  <= 1'b0;
     end else begin
       case (state_q)
 
@@ -239,22 +231,9 @@ module exu_axi_slave (
 
         // The valid was seen a cycle earlier, so the handshake completes here.
         ADDR: begin
-          awready_q    <= 1'b0;
-          arready_q    <= 1'b0;
-          last_write_q <= write_q;
-          imem_open_q  <= chosen_imem_q;
-          id_q         <= addr_id;
-          resp_q       <= addr_resp;
-          offset_q     <= addr_byte[12:0];
-          size_q       <= addr_size[1:0];
-          burst_q      <= addr_burst;
-          wrap_mask_q  <= wrap_mask;
-          count_q      <= addr_len;
-          issue_done_q <= 1'b0;
-          target_q     <= '0;
-          if (addr_resp == RESP_OKAY) begin
-            target_q <= {addr_byte[14], addr_byte[13], !addr_byte[14] && !addr_byte[13]};
-          end
+          awready_q   <= 1'b0;
+          arready_q   <= 1'b0;
+          imem_open_q <= chosen_imem_q;
           if (write_q) begin
             state_q  <= WDATA;
             wready_q <= 1'b1;
@@ -265,9 +244,6 @@ module exu_axi_slave (
 
         WDATA: begin
           if (w_fire) begin
-            offset_q     <= next_offset;
-            count_q      <= count_q - 8'd1;
-            issue_done_q <= count_q == 8'd0;
             if (resp_q == RESP_OKAY) begin
               wready_q <= 1'b0;
             end else if (count_q == 8'd0) begin
@@ -294,11 +270,6 @@ module exu_axi_slave (
         end
 
         RDATA: begin
-          if (read_issue) begin
-            offset_q     <= next_offset;
-            count_q      <= count_q - 8'd1;
-            issue_done_q <= count_q == 8'd0;
-          end
           if (r_fire && rlast_q) begin
             imem_open_q <= 1'b0;
             state_q     <= IDLE;
@@ -310,6 +281,73 @@ module exu_axi_slave (
         end
 
       endcase
+    end
+  end
+
+  // Take the burst's fields once, as its address is accepted
+  logic burst_load;
+  logic burst_clk;
+
+  assign burst_load = state_q == ADDR;
+
+  exu_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_load),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_write_q <= 1'b0;
+      id_q         <= '0;
+      resp_q       <= RESP_OKAY;
+      target_q     <= '0;
+      size_q       <= '0;
+      burst_q      <= '0;
+      wrap_mask_q  <= '0;
+    end else begin
+      last_write_q <= write_q;
+      id_q         <= addr_id;
+      resp_q       <= addr_resp;
+      size_q       <= addr_size[1:0];
+      burst_q      <= addr_burst;
+      wrap_mask_q  <= wrap_mask;
+      target_q     <= '0;
+      if (addr_resp == RESP_OKAY) begin
+        target_q <= {addr_byte[14], addr_byte[13], !addr_byte[14] && !addr_byte[13]};
+      end
+    end
+  end
+
+  // Step the beat address and count at each accepted beat
+  logic beat_step;
+  logic beat_enable;
+  logic beat_clk;
+
+  assign beat_step   = ((state_q == WDATA) && w_fire) || read_issue;
+  assign beat_enable = burst_load || beat_step;
+
+  exu_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_q     <= '0;
+      count_q      <= '0;
+      issue_done_q <= 1'b0;
+    end else if (burst_load) begin
+      offset_q     <= addr_byte[12:0];
+      count_q      <= addr_len;
+      issue_done_q <= 1'b0;
+    end else begin
+      offset_q     <= next_offset;
+      count_q      <= count_q - 8'd1;
+      issue_done_q <= count_q == 8'd0;
     end
   end
 
@@ -333,14 +371,35 @@ module exu_axi_slave (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_load) begin
-      mem_we    <= state_q == WDATA;
-      mem_addr  <= offset_q[12:2];
-      mem_wdata <= s_axi_wdata;
-      mem_strb  <= s_axi_wstrb;
+  logic request_clk;
+
+  exu_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (req_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    mem_we    <= state_q == WDATA;
+    mem_addr  <= offset_q[12:2];
+    mem_wdata <= s_axi_wdata;
+    mem_strb  <= s_axi_wstrb;
+  end
+
+  // Tell the memories that the request moved. It is set through reset, so
+  // that their pin registers take the request at least once.
+  logic updated_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      updated_q <= 1'b1;
+    end else begin
+      updated_q <= req_load;
     end
   end
+
+  assign mem_updated = updated_q;
 
   assign imem_req = req_q[0];
   assign xmem_req = req_q[1];
@@ -375,18 +434,15 @@ module exu_axi_slave (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rvalid_q     <= 1'b0;
-      rdata_q      <= '0;
       rlast_q      <= 1'b0;
       skid_valid_q <= 1'b0;
     end else if (out_free) begin
       if (skid_valid_q) begin
         rvalid_q     <= 1'b1;
-        rdata_q      <= skid_data_q;
         rlast_q      <= skid_last_q;
         skid_valid_q <= return_valid;
       end else begin
         rvalid_q     <= return_valid;
-        rdata_q      <= return_data;
         rlast_q      <= return_last;
       end
     end else if (return_valid) begin
@@ -394,11 +450,43 @@ module exu_axi_slave (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_valid) begin
-      skid_data_q <= return_data;
-      skid_last_q <= return_last;
+  // Clock the read data only while a word is shown or arrives. The return
+  // data is zero whenever no memory returns a word, so an idle output already
+  // holds zero.
+  logic rdata_enable;
+  logic rdata_clk;
+
+  assign rdata_enable = out_free && (rvalid_q || skid_valid_q || return_valid);
+
+  exu_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rdata_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else if (skid_valid_q) begin
+      rdata_q <= skid_data_q;
+    end else begin
+      rdata_q <= return_data;
     end
+  end
+
+  logic skid_clk;
+
+  exu_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (return_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= return_data;
+    skid_last_q <= return_last;
   end
 
   assign s_axi_rvalid = rvalid_q;

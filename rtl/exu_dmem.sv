@@ -13,6 +13,7 @@ module exu_dmem (
   output logic [31:0] core_rdata,
 
   input  logic        axi_req,
+  input  logic        axi_updated,
   input  logic        axi_we,
   input  logic [10:0] axi_addr,
   input  logic [31:0] axi_wdata,
@@ -73,22 +74,65 @@ module exu_dmem (
 
   assign axi_ack = ack_q;
 
-  // Load bank pin registers
+  // Load bank pin enables
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       pin_en_q[b] <= mem_rst_n && (core_hit[b] || axi_hit[b]);
+    end
+  end
+
+  // Remember the core's banks for one cycle
+  logic [3:0] core_hit_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_hit_q <= '0;
+    end else begin
+      core_hit_q <= core_hit;
+    end
+  end
+
+  // Load bank pin registers. Between accesses they follow the AXI request, so
+  // each bank's clock runs only on a core access, in the cycle after one, and
+  // after the slave loads a new request.
+  logic [3:0] pin_enable;
+  logic [3:0] pin_clk;
+
+  for (genvar b = 0; b < 4; b++) begin : g_pin
+
+    assign pin_enable[b] = core_hit[b] || core_hit_q[b] || axi_updated;
+
+    exu_clock_gate u_pin_gate (
+      .clk         (clk),
+      .enable      (pin_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (pin_clk[b])
+    );
+
+    logic        we_q;
+    logic [8:0]  addr_q;
+    logic [31:0] wdata_q;
+    logic [3:0]  strb_q;
+
+    always_ff @(posedge pin_clk[b]) begin
       if (core_hit[b]) begin
-        pin_we_q[b]    <= core_we;
-        pin_addr_q[b]  <= core_addr[10:2];
-        pin_wdata_q[b] <= core_wdata;
-        pin_strb_q[b]  <= 4'hF;
+        we_q    <= core_we;
+        addr_q  <= core_addr[10:2];
+        wdata_q <= core_wdata;
+        strb_q  <= 4'hF;
       end else begin
-        pin_we_q[b]    <= axi_we;
-        pin_addr_q[b]  <= axi_addr[10:2];
-        pin_wdata_q[b] <= axi_wdata;
-        pin_strb_q[b]  <= axi_strb;
+        we_q    <= axi_we;
+        addr_q  <= axi_addr[10:2];
+        wdata_q <= axi_wdata;
+        strb_q  <= axi_strb;
       end
     end
+
+    assign pin_we_q[b]    = we_q;
+    assign pin_addr_q[b]  = addr_q;
+    assign pin_wdata_q[b] = wdata_q;
+    assign pin_strb_q[b]  = strb_q;
+
   end
 
   // Banks with capture registers

@@ -12,6 +12,7 @@ module exu_imem (
   output logic [127:0] fetch_bundle,
 
   input  logic         axi_req,
+  input  logic         axi_updated,
   input  logic         axi_we,
   input  logic [10:0]  axi_addr,
   input  logic [31:0]  axi_wdata,
@@ -60,6 +61,19 @@ module exu_imem (
   always_ff @(posedge clk) begin
     pin_en_q[0] <= mem_rst_n && axi_accept && !axi_addr[1];
     pin_en_q[1] <= mem_rst_n && axi_accept && axi_addr[1];
+  end
+
+  // Follow the request only in the cycle after the slave loads a new one
+  logic pin_clk;
+
+  exu_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (axi_updated),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_we_q    <= axi_we;
     pin_half_q  <= axi_addr[0];
     pin_addr_q  <= axi_addr[10:2];
