@@ -152,6 +152,7 @@ module exu
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .mem_rst_n          (core_mem_rst_n),
+    .scan_en            (scan_en),
     .ctrl_valid         (ctrl_valid),
     .ctrl_run           (ctrl_run),
     .ctrl_clear         (ctrl_clear),
