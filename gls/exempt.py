@@ -8,13 +8,14 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from resets import BUFFER, CLEAR_PIN, RESET_PORTS, SCOPE, Netlist, clear_source, escaped, trace  # noqa: E402
+from resets import BUFFER, CLEAR_PIN, RESET_PORTS, SCOPE, Netlist, clear_of, clear_source, escaped, trace  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CROSSINGS = ROOT / "signoff/exu_common.toml"
 SYNCHRONIZER_FIRST = re.compile(r"^.+\.meta(\[\d+\])?\$")
 RESET_SYNC_FLOP = re.compile(r"^.+?\.(g_async_assert\.stage\[\d\]|reset_q)\$")
 RESET_SAMPLE_FIRST = re.compile(r"^.+?\.g_sync_assert\.sample\[0\]\$")
+DECISION_GATES = {"u_ring.u_status_gate": "u_ring.status_strobe_q"}
 COLUMNS = "instance\tscheme\tfrom\treason\tpath"
 
 
@@ -116,6 +117,31 @@ def query(netlist, crossings):
                 entries.append((name, "reset", source[1],
                                 f"reset synchronizer first stage on {clocks[name]}, takes the reset input at D "
                                 "with no clear (SYNC_ASSERT=1)", path))
+
+    # The clock gate of the ring's status word takes a strobe that a core
+    # reset clears at any time, and its latch alone decides at that edge
+    # whether the whole word loads. Revisions without the gate have no entry.
+    for prefix, register in DECISION_GATES.items():
+        gates = [name for name in netlist.instances if name.startswith(prefix + ".") and netlist.is_clock_gate(name)]
+        if not gates:
+            continue
+        if len(gates) != 1:
+            faults.append(f"{prefix} holds {len(gates)} clock gates, expected one")
+            continue
+        gate = gates[0]
+        source, buffers = buffered_source(netlist, netlist.pin_net(gate, "GATE"))
+        strobes = flop_of(netlist, register)
+        if source is None or source[0] == "port" or source[0] not in strobes:
+            faults.append(f"{gate} takes GATE from {source}, not from the flop of {register}")
+            continue
+        kind, root = clear_of(netlist, source[0], memo)
+        if kind != "reset" or clocks[source[0]] != netlist.clock_of(gate):
+            faults.append(f"{gate} takes GATE from {source[0]}, which is not cleared by a reset in the gate's clock")
+            continue
+        path = " < ".join(["GATE"] + buffers + [f"{source[0]} on {clocks[source[0]]}, cleared from {root}"])
+        entries.append((gate, "clock gate", register,
+                        f"status clock gate on {netlist.clock_of(gate)}, its latch alone decides at the edge "
+                        "whether ring_status_q loads", path))
 
     # Every synchronizer and reset entry needs a flop in the list
     for register in sorted(set(synchronised.values())):

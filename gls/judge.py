@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-SCOPE = "exu_tb.dut."
+SCOPE = re.compile(r"^\w+\.dut\.")
 VIOLATION_COLUMNS = ["time_ps", "instance", "cell", "check", "ref_ps", "event_ps", "limit_ps", "short_ps"]
 DATA_CHECKS = {"setup", "hold", "setuphold"}
 RELEASE_CHECKS = {"recovery", "removal", "recrem"}
@@ -47,6 +47,12 @@ REASONS = {
     "power-up settling":
         "the clear is tied high and settled from its unknown power-up value along its buffers after the "
         "clocks started; the flop has no reset and holds no specified value before its first load",
+    "status gate decision":
+        "the link reset cleared the strobe at the status clock gate's enable next to a ring_clk edge; the "
+        "gate's latch keeps the strobe or takes the cleared value as its delayed inputs order them (the kit's "
+        "latch model cannot turn unknown through its notifier, which the harness holds as well), and the one "
+        "gated clock then loads every bit of ring_status_q or none; how long a latch that went metastable takes "
+        "to settle is not simulated",
     "exempt flop, other check":
         "the exemption list turns off every check of this flop; the check lies outside the reason of its "
         "entry and is listed to be read",
@@ -94,6 +100,8 @@ def exemption_rule(reason):
         return "reset synchronizer first sample"
     if reason.startswith("reset synchronizer flop"):
         return "reset synchronizer flop"
+    if reason.startswith("status clock gate"):
+        return "status gate decision"
     return None
 
 
@@ -141,7 +149,7 @@ class Run:
                 continue
             match = CLEAR_LINE.match(line)
             if match:
-                self.clears.setdefault(match[2][len(SCOPE):] if match[2].startswith(SCOPE) else match[2], []).append(int(match[1]))
+                self.clears.setdefault(SCOPE.sub("", match[2]), []).append(int(match[1]))
                 continue
             match = PORT_LINE.match(line)
             if match:
@@ -192,10 +200,26 @@ def read_violations(path, failures):
         except ValueError:
             failures.append(f"violations.tsv line {number} unparsed: {line}")
             continue
-        if row["instance"].startswith(SCOPE):
-            row["instance"] = row["instance"][len(SCOPE):]
+        row["instance"] = SCOPE.sub("", row["instance"])
         rows.append(row)
     return rows
+
+
+def gate_decision(row, run, flop, fanin, latest, period):
+    """A check at the status clock gate, allowed only next to a clear of its enable"""
+    if row["check"] not in DATA_CHECKS:
+        return None, "a check of the status clock gate other than its enable's setup and hold"
+    if period is None:
+        return None, f"no period for clock {flop['clock']}"
+    sources = fanin.get(row["instance"], {}).get("cleared_sources", "-")
+    for entry in sources.split() if sources != "-" else []:
+        source, _, pins = entry.rpartition("@")
+        if "GATE" not in pins.split(","):
+            continue
+        arrival = run.last_clear(source, latest)
+        if arrival is not None and latest - arrival < period:
+            return ("status gate decision", f"{source} at {arrival} ps, into {pins}"), None
+    return None, "a check of the status clock gate with no clear of its enable in the period before it"
 
 
 def judge(row, run, flops, fanin, exempt, first_release):
@@ -211,6 +235,8 @@ def judge(row, run, flops, fanin, exempt, first_release):
         rule = exemption_rule(exempt[name]["reason"])
         if rule is None:
             return None, f"exemption reason not known to the judge: {exempt[name]['reason']}"
+        if rule == "status gate decision":
+            return gate_decision(row, run, flop, fanin, latest, period)
         if row["check"] in EXEMPT_CHECKS[rule]:
             return (rule, f"{exempt[name]['scheme']} {exempt[name]['from']}"), None
 
