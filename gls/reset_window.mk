@@ -1,63 +1,78 @@
-# Status load at a late core reset, revision A2
+# Status word at a late core reset, swept with delays
 
-RESET_WINDOW_DIR ?= $(GLS_DIR)/a2/reset_window
-RESET_WINDOW_JOBS := 6
-RESET_PATHS_THREADS := 3
-RESET_WINDOW_PHASES := 64
-RESET_WINDOW_LEADS_slow := 1500:5500:25
-RESET_WINDOW_LEADS_fast := 300:2500:25
-RESET_WINDOW_CORNERS := slow fast
+STATUS_SWEEP_JOBS := 8
+STATUS_SWEEP_LEADS := -1000:38950:50
+STATUS_SWEEP_PHASES := 16
+STATUS_SWEEP_CORNERS := slow fast
+STATUS_SWEEP_DIR := $(GLS_DIR)/b0/status_sweep
 
-# Lead times from core_rst_n at each corner, with and without sign-off's
-# margins, on the SDF views' extraction
-$(RESET_WINDOW_DIR)/paths/status_reset_paths_%.tsv: $(GLS_DIR)/a2/sdf/exu.spef gls/status_reset_paths.tcl flow/config.tcl \
-  $(SDC_FILES)
-	mkdir -p $(@D)
-	RESET_PATHS_CORNER=$* RESET_PATHS_DIR=$(@D) RESET_PATHS_SPEF=$< RESET_PATHS_THREADS=$(RESET_PATHS_THREADS) \
-	  FLOW_DIR=$(A2_FLOW_DIR) $(OPENROAD) -no_splash -exit gls/status_reset_paths.tcl > $(@D)/$*.log 2>&1 \
-	  || { tail -5 $(@D)/$*.log; exit 1; }
-	@grep -q '^reset-paths: wrote' $(@D)/$*.log || { echo "reset-paths: no path table in $(@D)/$*.log"; exit 1; }
+# Revision A2 as release 1.5 builds it
+A2_SWEEP_DIR := $(GLS_DIR)/a2/status_sweep
+A2_NETLIST := $(R15_DIR)/build/a2/flow/final.v
+A2_SDF := $(R15_DIR)/build/gls/a2/sdf
+A2_EXEMPT := $(R15_DIR)/gls/exempt.txt
+A2_SDF_FILES := $(foreach corner,$(GLS_CORNERS),$(A2_SDF)/exu_$(corner)_sim.sdf $(A2_SDF)/exu_$(corner)_ports.txt)
 
-a2-reset-window-timing: $(foreach corner,$(GLS_CORNERS),$(RESET_WINDOW_DIR)/paths/status_reset_paths_$(corner).tsv) \
-  gls/reset_window.py
-	python3 gls/reset_window.py timing --paths $(RESET_WINDOW_DIR)/paths --out $(RESET_WINDOW_DIR)
+# The leads at which release 1.5's timing of A2's SDF has the cleared strobe
+# reach some bits of ring_status_q before the edge and others after it: every
+# bit loads below the first figure and holds from the second
+A2_BAND_slow := 2598:3968
+A2_BAND_fast := 992:1546
 
-# One corner's sweep of the reset's lead and the clocks' phase: $(1) corner,
-# $(2) folder, $(3) leads, $(4) folder of the harness, $(5) SDF, $(6) further options
-reset_window_sdf = $(GLS_DIR)/a2/sdf/exu_$(GLS_VIEW_$(1))_sim.sdf
-reset_window_sweep = python3 gls/reset_window.py sweep --corner $(1) --netlist $(A2_FLOW_DIR)/final.v --sdf $(5) \
-  --drive-ns $$(python3 gls/points.py --drive --ports $(GLS_DIR)/a2/sdf/exu_$(GLS_VIEW_$(1))_ports.txt) \
-  --leads $(3) --phases $(RESET_WINDOW_PHASES) --points-per-run 120 --jobs $(RESET_WINDOW_JOBS) --watchdog-us 300 \
-  --harness $(4)/harness/exempt_harness.sv --simulate "$(GLS_SIM)" --out $(2) $(6)
+$(A2_NETLIST) $(A2_SDF_FILES): | r15-src
+	$(MAKE) -C $(R15_DIR) a2-sdf
+
+# One corner's sweep: $(1) revision, $(2) corner, $(3) netlist, $(4) SDF
+# folder, $(5) harness folder, $(6) exemption list, $(7) further options
+status_sweep = python3 gls/status_sweep.py --revision $(1) --corner $(2) --netlist $(3) \
+  --sdf $(4)/exu_$(GLS_VIEW_$(2))_sim.sdf --ports $(4)/exu_$(GLS_VIEW_$(2))_ports.txt \
+  --exempt $(6) --harness $(5)/harness/exempt_harness.sv --tables $(5)/harness \
+  --jobs $(STATUS_SWEEP_JOBS) --simulate "$(GLS_SIM)" --out $(5)/$(2) $(7)
 
 # Both corners run, and the target fails if either fails
-a2-reset-window: a2-reset-window-timing a2-sdf gls/reset_window.py gls/reset_window_tb.sv gls/status_sweep.py \
-  $(GLS_HARNESS)
-	$(call gls_harness,a2,$(RESET_WINDOW_DIR)/bench,exu_reset_window_tb)
+b0-status-sweep: sdf gls/status_sweep.py gls/status_sweep_tb.sv $(GLS_HARNESS)
+	$(call gls_harness,$(STATUS_SWEEP_DIR),exu_status_sweep_tb,$(GLS_NETLIST),gls/exempt.txt)
 	@failed=0; \
-	$(foreach corner,$(RESET_WINDOW_CORNERS),start=$$(date +%s); \
-	  $(call reset_window_sweep,$(corner),$(RESET_WINDOW_DIR)/$(corner),$(RESET_WINDOW_LEADS_$(corner)),\
-	    $(RESET_WINDOW_DIR)/bench,$(call reset_window_sdf,$(corner))) \
+	$(foreach corner,$(STATUS_SWEEP_CORNERS),start=$$(date +%s); \
+	  $(call status_sweep,B0,$(corner),$(GLS_NETLIST),$(GLS_SDF),$(STATUS_SWEEP_DIR),gls/exempt.txt,\
+	    --leads=$(STATUS_SWEEP_LEADS) --phases $(STATUS_SWEEP_PHASES)) \
 	  || failed=$$((failed + 1)); \
-	  echo "reset-window: $(corner) sweep in $$(( $$(date +%s) - start )) s"; ) \
-	cat $(RESET_WINDOW_DIR)/window.txt $(foreach corner,$(RESET_WINDOW_CORNERS),$(RESET_WINDOW_DIR)/$(corner)/summary.txt) \
-	  > $(RESET_WINDOW_DIR)/summary.txt; \
-	echo "reset-window: summary in $(RESET_WINDOW_DIR)/summary.txt, tables in $(RESET_WINDOW_DIR)/*/reset_window.tsv"; \
+	  echo "status-sweep: B0 $(corner) in $$(( $$(date +%s) - start )) s"; ) \
+	cat $(foreach corner,$(STATUS_SWEEP_CORNERS),$(STATUS_SWEEP_DIR)/$(corner)/summary.txt) > $(STATUS_SWEEP_DIR)/summary.txt; \
+	grep '^STATUS-SWEEP' $(STATUS_SWEEP_DIR)/summary.txt; \
+	echo "status-sweep: tables in $(STATUS_SWEEP_DIR)/*/status_sweep.tsv"; \
 	test $$failed -eq 0
 
+# The same sweep on A2, which must still show its band at both corners
+a2-status-sweep: $(A2_NETLIST) $(A2_SDF_FILES) gls/status_sweep.py gls/status_sweep_tb.sv $(GLS_HARNESS)
+	$(call gls_harness,$(A2_SWEEP_DIR),exu_status_sweep_tb,$(A2_NETLIST),$(A2_EXEMPT))
+	@shown=0; \
+	$(foreach corner,$(STATUS_SWEEP_CORNERS),start=$$(date +%s); \
+	  $(call status_sweep,A2,$(corner),$(A2_NETLIST),$(A2_SDF),$(A2_SWEEP_DIR),$(A2_EXEMPT),\
+	    --leads=$(STATUS_SWEEP_LEADS) --phases $(STATUS_SWEEP_PHASES) --expect-band $(A2_BAND_$(corner))) \
+	  && shown=$$((shown + 1)); \
+	  echo "status-sweep: A2 $(corner) in $$(( $$(date +%s) - start )) s"; ) \
+	cat $(foreach corner,$(STATUS_SWEEP_CORNERS),$(A2_SWEEP_DIR)/$(corner)/summary.txt) > $(A2_SWEEP_DIR)/summary.txt; \
+	grep '^STATUS-SWEEP' $(A2_SWEEP_DIR)/summary.txt; \
+	if [ $$shown -eq $(words $(STATUS_SWEEP_CORNERS)) ]; then \
+	  echo "a2-status-sweep: PASS, A2 still loads bad words inside its band at each corner ($(STATUS_SWEEP_CORNERS)), so the sweep sees the fault that B0 removes"; \
+	else echo "a2-status-sweep: FAIL, A2's band was not shown at every corner"; exit 1; fi
+
 # Bad input: the strobe held low, so that every point is void
-a2-reset-window-bad: a2-sdf gls/reset_window.py gls/reset_window_tb.sv gls/status_sweep.py $(GLS_HARNESS)
-	$(call gls_harness,a2,$(RESET_WINDOW_DIR)/bad,exu_reset_window_tb)
-	$(call reset_window_sweep,slow,$(RESET_WINDOW_DIR)/bad/slow,3000:3100:50,$(RESET_WINDOW_DIR)/bad,\
-	  $(call reset_window_sdf,slow),--strobe-low)
+b0-status-sweep-void: sdf gls/status_sweep.py gls/status_sweep_tb.sv $(GLS_HARNESS)
+	$(call gls_harness,$(GLS_DIR)/bad_sweep_void,exu_status_sweep_tb,$(GLS_NETLIST),gls/exempt.txt)
+	$(call status_sweep,B0,slow,$(GLS_NETLIST),$(GLS_SDF),$(GLS_DIR)/bad_sweep_void,gls/exempt.txt,\
+	  --leads=0:1000:50 --phases 8 --partial --strobe-low)
 
-# Sensitivity: the strobe's clear made 1 ns later in a copy of the fast SDF
-# opens a window, and the sweep must see a reloaded word in it
-a2-reset-window-late-strobe: a2-sdf gls/reset_window.py gls/reset_window_tb.sv gls/status_sweep.py $(GLS_HARNESS)
-	$(call gls_harness,a2,$(RESET_WINDOW_DIR)/late_strobe,exu_reset_window_tb)
-	python3 gls/reset_window.py late-strobe --netlist $(A2_FLOW_DIR)/final.v --sdf $(call reset_window_sdf,fast) \
-	  --delay-ns 1.0 --out $(RESET_WINDOW_DIR)/late_strobe/exu_fast_1p32V_m40C_sim.sdf
-	$(call reset_window_sweep,fast,$(RESET_WINDOW_DIR)/late_strobe/fast,1500:3000:25,$(RESET_WINDOW_DIR)/late_strobe,\
-	  $(RESET_WINDOW_DIR)/late_strobe/exu_fast_1p32V_m40C_sim.sdf,--expect-reload)
+# Bad input: the wire into the strobe's clear made 4 ns later in a copy of
+# the fast SDF, so that the word in flight loads at leads of 4.5 ns and more
+LATE_CLEAR_DIR := $(GLS_DIR)/bad_sweep_late_clear
+b0-status-sweep-late-clear: sdf gls/status_sweep.py gls/status_sweep_tb.sv gls/status_fault.py $(GLS_HARNESS)
+	$(call gls_harness,$(LATE_CLEAR_DIR),exu_status_sweep_tb,$(GLS_NETLIST),gls/exempt.txt)
+	python3 gls/status_fault.py late-clear --netlist $(GLS_NETLIST) --sdf $(call gls_sdf,fast) --ns 4 \
+	  --out $(LATE_CLEAR_DIR)/exu_fast_1p32V_m40C_sim.sdf
+	cp $(call gls_ports,fast) $(LATE_CLEAR_DIR)/
+	$(call status_sweep,B0,fast,$(GLS_NETLIST),$(LATE_CLEAR_DIR),$(LATE_CLEAR_DIR),gls/exempt.txt,\
+	  --leads=3000:6000:50 --phases 8 --partial)
 
-.PHONY: a2-reset-window a2-reset-window-timing a2-reset-window-bad a2-reset-window-late-strobe
+.PHONY: b0-status-sweep a2-status-sweep b0-status-sweep-void b0-status-sweep-late-clear

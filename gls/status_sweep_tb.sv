@@ -1,4 +1,4 @@
-// Status word through a core reset, netlist with delays
+// Status word at a core reset swept across a ring_clk period
 
 `timescale 1ns / 1ps
 
@@ -6,16 +6,16 @@ module exu_status_sweep_tb;
 
   localparam real RING_PERIOD = 40.0;
   localparam int  RESET_CYCLES = 12;
+  localparam int  RELOADS = 6;
   localparam int  WORD_SEARCH_EDGES = 40;
-  localparam int  FIRST_WORD_EDGES = 16;
-  localparam int  PROGRAM_BUNDLES = 64;
-  localparam int  BRANCH_BUNDLE = 28;
-  localparam logic [31:0] BRANCH_TO_ZERO = {6'h32, 5'd0, 1'b0, 5'd31, 15'd0};
+  localparam int  BLOCKS = 8;
+  localparam int  MIN_DIFFERENCE = 4;
 
   // Run options
-  real core_period = 8.138;
-  real drive = 5.5;
-  int  offset_ps = 0;
+  real   core_period = 8.138;
+  real   drive = 5.5;
+  string points_file;
+  bit    strobe_low = 1'b0;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -121,16 +121,34 @@ module exu_status_sweep_tb;
     .scan_out      (scan_out)
   );
 
-  // Read-only probes into the netlist, written for each revision by the sweep
-  // script: the ring and holding words, the acknowledge, the compare's pins and
-  // enable, and the RESET_B and CLK pins of the compare's flops and of the
-  // registers that sample it
+  // Probes into the netlist, written for it by gls/status_sweep.py: the ring
+  // and holding words, the strobe and its next value, the status flops'
+  // clock pins, and the strobe's net for the bad input
   `include "status_sweep_probes.svh"
 
-  // Clocks, the ring clock started 13 ns late, off the core clock's grid
+  // Clocks, the ring clock started 13 ns late, off the core clock's grid.
+  // A request moves the core clock's next rising edge later, by less than
+  // one period, onto a grid of the bench's choice.
+  bit      align_request = 1'b0;
+  realtime align_grid;
+  realtime core_rise;
+
   initial begin
+    realtime next_rise;
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2) core_clk = ~core_clk;
+    next_rise = core_period / 2;
+    forever begin
+      #(next_rise - $realtime) core_clk = 1'b1;
+      core_rise = $realtime;
+      #(core_period / 2) core_clk = 1'b0;
+      next_rise = core_rise + core_period;
+      if (align_request) begin
+        real late;
+        late = (align_grid - next_rise) - core_period * $floor((align_grid - next_rise) / core_period);
+        next_rise = next_rise + late;
+        align_request = 1'b0;
+      end
+    end
   end
 
   initial begin
@@ -144,71 +162,45 @@ module exu_status_sweep_tb;
     #(drive);
   endtask
 
-  // Times in ps of the probed events around the reset, -1 until seen
-  bit      armed = 1'b0;
-  bit      released = 1'b0;
-  realtime release_time;
-  string   void_reason = "";
-  realtime edge_time;
-  longint  clear_a_time = -1;
-  longint  clear_b_time = -1;
-  longint  compare_a_time = -1;
-  longint  compare_b_time = -1;
-  longint  clock_a_time = -1;
-  longint  clock_b_time = -1;
-  longint  sample_first_time = -1;
-  longint  sample_last_time = -1;
-  longint  enable_first_time = -1;
-  int      enable_changes = 0;
-  int      compare_changes = 0;
-  logic [18:0] next_word;
-  bit      next_word_taken = 1'b0;
-
   function automatic longint in_ps(realtime value);
     return longint'(value * 1000.0);
   endfunction
 
-  always @(negedge probe_clear_a) if (armed && clear_a_time < 0) clear_a_time = in_ps($realtime);
-  always @(negedge probe_clear_b) if (armed && clear_b_time < 0) clear_b_time = in_ps($realtime);
-  always @(negedge probe_compare_a) if (armed && compare_a_time < 0) compare_a_time = in_ps($realtime);
-  always @(negedge probe_compare_b) if (armed && compare_b_time < 0) compare_b_time = in_ps($realtime);
-  always @(posedge probe_clock_a) if (armed && $realtime > edge_time && clock_a_time < 0) clock_a_time = in_ps($realtime);
-  always @(posedge probe_clock_b) if (armed && $realtime > edge_time && clock_b_time < 0) clock_b_time = in_ps($realtime);
+  // Watch the strobe's rise, and each status flop's clock pin from the
+  // falling ring_clk edge ahead of the loading edge
+  bit              watching = 1'b0;
+  realtime         clock_watch_from;
+  bit              strobe_rose;
+  logic [WORD-1:0] clocked;
+  logic [WORD-1:0] clock_last;
 
-  // First and last arrival of the edge at the sampling registers, and the
-  // word that they would load there
-  always @(probe_sample_clock) begin
-    if (armed && $realtime > edge_time && $realtime < edge_time + RING_PERIOD / 2) begin
-      if (sample_first_time < 0) begin
-        sample_first_time = in_ps($realtime);
-        next_word = probe_hold;
-        next_word_taken = 1'b1;
-      end
-      sample_last_time = in_ps($realtime);
-    end
+  always @(posedge probe_strobe) if (watching) strobe_rose = 1'b1;
+
+  always @(probe_clock) begin
+    if (watching && $realtime >= clock_watch_from) clocked |= probe_clock & ~clock_last;
+    clock_last = probe_clock;
   end
 
-  always @(probe_enable) begin
-    if (armed && !released) begin
-      enable_changes++;
-      if (enable_first_time < 0) enable_first_time = in_ps($realtime);
-    end
-  end
-
-  always @(probe_compare_out) if (armed && !released) compare_changes++;
-
-  // Program: NOP bundles with a branch back to bundle 0
-  function automatic logic [31:0] program_word(int index);
-    return (index == 4 * BRANCH_BUNDLE + 3) ? BRANCH_TO_ZERO : 32'h0;
+  // Program: eight blocks of four bundles, each block branching to the
+  // next at its first bundle. The block addresses are words of a code with
+  // distance 4 in PC[8:2], so that status words of different blocks differ
+  // in at least four bits.
+  function automatic logic [8:0] block_base(int block);
+    logic [6:0] code [BLOCKS] = '{7'h00, 7'h33, 7'h55, 7'h66, 7'h0f, 7'h3c, 7'h5a, 7'h69};
+    return {code[block % BLOCKS], 2'b00};
   endfunction
 
-  // AXI write of the program, one beat a cycle when the slave is ready
-  task automatic axi_write_program();
+  function automatic logic [31:0] branch_to(logic [8:0] target);
+    return {6'h32, 5'd0, 1'b1, 5'd31, 5'd0, 1'b0, target};
+  endfunction
+
+  // Write each block in one AXI burst, one beat a cycle when the slave is ready
+  task automatic axi_write_block(int block);
     bit accepted;
     core_step();
     s_axi_awid = 4'd3;
-    s_axi_awaddr = 16'h0000;
-    s_axi_awlen = 8'(4 * PROGRAM_BUNDLES - 1);
+    s_axi_awaddr = 16'(block_base(block)) << 4;
+    s_axi_awlen = 8'd15;
     s_axi_awsize = 3'd2;
     s_axi_awburst = 2'd1;
     s_axi_awvalid = 1'b1;
@@ -217,10 +209,10 @@ module exu_status_sweep_tb;
       core_step();
     end while (!accepted);
     s_axi_awvalid = 1'b0;
-    for (int index = 0; index < 4 * PROGRAM_BUNDLES; index++) begin
-      s_axi_wdata = program_word(index);
+    for (int index = 0; index < 16; index++) begin
+      s_axi_wdata = index == 3 ? branch_to(block_base(block + 1)) : 32'h0;
       s_axi_wstrb = 4'hf;
-      s_axi_wlast = index == 4 * PROGRAM_BUNDLES - 1;
+      s_axi_wlast = index == 15;
       s_axi_wvalid = 1'b1;
       do begin
         accepted = s_axi_wready === 1'b1;
@@ -230,97 +222,94 @@ module exu_status_sweep_tb;
     s_axi_wvalid = 1'b0;
     s_axi_wlast = 1'b0;
     while (s_axi_bvalid !== 1'b1) core_step();
-    if (s_axi_bresp !== 2'b00) $error("status-sweep: program write answered %b", s_axi_bresp);
+    if (s_axi_bresp !== 2'b00) $error("status-sweep: block %0d write answered %b", block, s_axi_bresp);
     core_step();
   endtask
 
-  // Ring commands, driven and read at the falling edge of ring_clk
-  task automatic ring_command(input logic [7:0] din, input logic shift, input logic capture, input logic update);
-    @(negedge ring_clk);
-    ring_din = din;
-    ring_shift = shift;
-    ring_capture = capture;
-    ring_update = update;
-    @(negedge ring_clk);
-    ring_shift = 1'b0;
-    ring_capture = 1'b0;
-    ring_update = 1'b0;
-  endtask
-
-  task automatic start_core();
-    for (int index = 0; index < 4; index++) ring_command(index == 3 ? 8'h01 : 8'h00, 1'b1, 1'b0, 1'b0);
-    ring_command(8'h00, 1'b0, 1'b0, 1'b1);
-  endtask
-
-  // Capture at the next ring edge, then shift C3, C2, C1 and C0 out
-  task automatic ring_read_status(output logic [18:0] word, output realtime capture_time);
-    logic [7:0] bytes [4];
-    @(negedge ring_clk) ring_capture = 1'b1;
-    @(posedge ring_clk) capture_time = $realtime;
-    @(negedge ring_clk);
-    ring_capture = 1'b0;
-    ring_shift = 1'b1;
-    bytes[3] = ring_dout;
-    for (int index = 2; index >= 0; index--) begin
-      @(negedge ring_clk) bytes[index] = ring_dout;
+  // Ring commands, driven at the falling edge of ring_clk
+  // Shift the control word for RUN = 1, START = 0, one byte an edge, C3 first
+  task automatic ring_shift_run();
+    for (int index = 0; index < 4; index++) begin
+      @(negedge ring_clk);
+      ring_din = index == 3 ? 8'h01 : 8'h00;
+      ring_shift = 1'b1;
     end
+    @(negedge ring_clk);
     ring_shift = 1'b0;
-    word = {bytes[0][7:4], bytes[2][2:0], bytes[1], bytes[0][3:0]};
+    ring_din = 8'h00;
+  endtask
+
+  task automatic ring_send_update();
+    @(negedge ring_clk) ring_update = 1'b1;
+    @(negedge ring_clk) ring_update = 1'b0;
   endtask
 
   // Watchdog
+  realtime watchdog_us = 0;
   initial begin
-    #100us;
-    mark_void("watchdog expired");
-    finish_run($sformatf("STATUS-SWEEP offset_ps=%0d void=%s", offset_ps, void_reason));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    if (watchdog_us > 0) begin
+      #(watchdog_us * 1000.0);
+      $display("status-sweep: watchdog expired at %t", $realtime);
+      $display("STATUS-SWEEP-RUN FAIL");
+      $finish;
+    end
   end
 
-  // End the run with its record. The run passes when it recorded every
-  // figure; whether the word was kept is judged over the whole sweep.
-  task automatic finish_run(string line);
-    $display("%s", line);
-    $display("STATUS-RUN %s", void_reason == "" ? "PASS" : "FAIL");
-    $finish;
-  endtask
-
-  task automatic mark_void(string reason);
-    if (void_reason == "") void_reason = reason;
-    $display("status-sweep: void, %s", reason);
+  // Find a ring edge whose next value of the strobe is 1, where both the
+  // ring's word and the word in flight come from the running core and differ
+  // in at least MIN_DIFFERENCE bits. The strobe is set at that edge, and the
+  // edge after it loads the word. Returns the loading edge's time at the port.
+  task automatic await_word(output bit found, output realtime ring_edge);
+    found = 1'b0;
+    for (int count = 0; count < WORD_SEARCH_EDGES && !found; count++) begin
+      @(negedge ring_clk);
+      found = probe_strobe_next === 1'b1 && probe_hold[0] === 1'b0 && probe_status[0] === 1'b0
+              && !$isunknown(probe_hold) && !$isunknown(probe_status)
+              && $countones(probe_hold ^ probe_status) >= MIN_DIFFERENCE;
+    end
+    ring_edge = $realtime + RING_PERIOD / 2 + RING_PERIOD;
   endtask
 
   initial begin
-    bit          found;
-    realtime     load_time;
-    realtime     fall_time;
-    realtime     check_time;
-    realtime     capture_time;
-    logic [18:0] word;
-    logic [18:0] held;
-    logic [18:0] port_word;
-    logic [1:0]  flops;
-    longint      held_time;
-    longint      first_word_time;
-    int          first_word_edge;
-    int          edges_after;
-    int          samples;
-    int          words;
-    string       line;
+    int              file;
+    int              points;
+    int              lead_ps;
+    int              phase_ps;
+    int              status;
+    bit              found;
+    realtime         ring_edge;
+    realtime         fall;
+    realtime         check;
+    realtime         window_start;
+    realtime         reload_time [RELOADS];
+    logic [WORD-1:0] reload_word [RELOADS];
+    logic [WORD-1:0] flight;
+    logic [WORD-1:0] held;
+    logic [WORD-1:0] flight_late;
+    logic [WORD-1:0] held_late;
+    logic [WORD-1:0] flight_edge;
+    logic [WORD-1:0] result;
+    logic [WORD-1:0] clocks_seen;
+    bit              strobe_set;
+    string           line;
 
     $timeformat(-9, 3, " ns", 0);
-    held_time = -1;
-    first_word_time = -1;
-    first_word_edge = -1;
-    edges_after = 0;
-    samples = 0;
-    words = 0;
-    found = 1'b0;
     void'($value$plusargs("drive_ns=%f", drive));
-    if (!$value$plusargs("offset_ps=%d", offset_ps)) begin
-      mark_void("no +offset_ps given");
-      finish_run($sformatf("STATUS-SWEEP offset_ps=none void=%s", void_reason));
+    strobe_low = $test$plusargs("strobe_low");
+    if (!$value$plusargs("points=%s", points_file)) begin
+      $display("status-sweep: no +points given");
+      $display("STATUS-SWEEP-RUN FAIL");
+      $finish;
     end
-    $display("status-sweep: core_clk %0.3f ns, ring_clk %0.1f ns, drive point %0.2f ns, reset offset %0d ps",
-             core_period, RING_PERIOD, drive, offset_ps);
+    file = $fopen(points_file, "r");
+    if (file == 0) begin
+      $display("status-sweep: cannot open %s", points_file);
+      $display("STATUS-SWEEP-RUN FAIL");
+      $finish;
+    end
+    $display("status-sweep: core_clk %0.3f ns, ring_clk %0.1f ns, drive point %0.2f ns, points from %s%s",
+             core_period, RING_PERIOD, drive, points_file, strobe_low ? ", strobe held low" : "");
 
     // Reset both domains, then release them
     repeat (16) core_step();
@@ -330,110 +319,108 @@ module exu_status_sweep_tb;
     @(negedge ring_clk) ring_rst_n = 1'b1;
     repeat (4) @(posedge ring_clk);
 
-    $display("status-sweep: loading a loop of %0d bundles at %t", BRANCH_BUNDLE + 4, $realtime);
-    axi_write_program();
+    // Load the program and start the core
+    $display("status-sweep: loading %0d blocks at %t", BLOCKS, $realtime);
+    for (int block = 0; block < BLOCKS; block++) axi_write_block(block);
     $display("status-sweep: starting the core at %t", $realtime);
-    start_core();
+    ring_shift_run();
+    ring_send_update();
 
-    // Wait for the second known word of the running core loaded and
-    // acknowledged with toggle 1, past the first word after the start. A
-    // synchronizer's timing violation can leave unknown bits in a word.
-    for (int edge_count = 0; edge_count < WORD_SEARCH_EDGES && !found; edge_count++) begin
-      logic previous;
-      previous = probe_acknowledge;
-      @(negedge ring_clk);
-      if (probe_acknowledge === previous) continue;
-      word = probe_status;
-      $display("status-sweep: word 0x%05h loaded and acknowledged at the edge of %t, toggle %b",
-               word, $realtime - RING_PERIOD / 2, probe_acknowledge);
-      if (word[0] !== 1'b0 || $isunknown(word)) continue;
-      words++;
-      found = probe_acknowledge === 1'b1 && words > 1;
-    end
-    if (!found) begin
-      mark_void($sformatf("no word of the running core with toggle 1 in %0d ring edges", WORD_SEARCH_EDGES));
-      finish_run($sformatf("STATUS-SWEEP offset_ps=%0d void=%s", offset_ps, void_reason));
-    end
+    // Hold the strobe low throughout, for the bad input
+    if (strobe_low) force `STATUS_SWEEP_STROBE = 1'b0;
 
-    // Next ring edge, at which both flops of the compare hold 1
-    load_time = $realtime - RING_PERIOD / 2;
-    edge_time = load_time + RING_PERIOD;
-    fall_time = edge_time + offset_ps / 1000.0;
-    if (fall_time <= $realtime) begin
-      mark_void($sformatf("offset %0d ps lies before the word was seen", offset_ps));
-      finish_run($sformatf("STATUS-SWEEP offset_ps=%0d void=%s", offset_ps, void_reason));
-    end
+    points = 0;
+    while (!$feof(file)) begin
+      status = $fscanf(file, "%d %d\n", lead_ps, phase_ps);
+      if (status != 2) break;
+      points++;
+      window_start = $realtime;
 
-    // Check the flops before either the reset or the edge can reach them
-    check_time = fall_time < edge_time ? fall_time : edge_time;
-    #(check_time - $realtime);
-    flops = {probe_compare_a, probe_compare_b};
-    if (flops !== 2'b11) mark_void($sformatf("compare inputs %b/%b ahead of the edge, not 1/1", flops[1], flops[0]));
-    armed = 1'b1;
-    #(fall_time - $realtime);
-    core_rst_n = 1'b0;
-    $display("status-sweep: ring edge at the port %t, core_rst_n falls at %t", edge_time, fall_time);
-
-    // Hold the reset, then release it at the drive point
-    fork
-      begin
-        repeat (RESET_CYCLES) @(posedge core_clk);
-        #(drive - 0.5) core_rst_n = 1'b1;
-        release_time = $realtime;
-        released = 1'b1;
-        $display("status-sweep: core_rst_n rises at %t", release_time);
+      // Take the next word that a ring edge will strobe, and put the core
+      // clock's edges phase_ps ahead of the edge that loads it
+      await_word(found, ring_edge);
+      if (!found) begin
+        $display("STATUS-SWEEP point=%0d lead_ps=%0d phase_ps=%0d void=no_word_in_flight", points, lead_ps,
+                 phase_ps);
+        continue;
+      end
+      flight = probe_hold;
+      held = probe_status;
+      align_grid = ring_edge - phase_ps / 1000.0;
+      align_request = 1'b1;
+      fall = ring_edge - lead_ps / 1000.0;
+      if (fall < ring_edge - RING_PERIOD) begin
+        $display("STATUS-SWEEP point=%0d lead_ps=%0d phase_ps=%0d void=lead_beyond_the_strobe_edge", points,
+                 lead_ps, phase_ps);
+        continue;
       end
 
-      // Read the status through the ring one edge after the reset's edge
-      begin
-        @(posedge ring_clk);
-        ring_read_status(port_word, capture_time);
-        $display("status-sweep: ring capture at %t read 0x%05h", capture_time, port_word);
-      end
+      strobe_rose = 1'b0;
+      clocked = '0;
+      clock_last = probe_clock;
+      clock_watch_from = ring_edge - RING_PERIOD / 2;
+      watching = 1'b1;
 
-      // Sample ring_status_q at every ring cycle until the first word after the release
-      begin
-        held = word;
-        forever begin
-          logic previous;
-          previous = probe_acknowledge;
-          @(negedge ring_clk);
-          if (released && $realtime - RING_PERIOD / 2 > release_time) edges_after++;
-          if (released && previous === 1'b0 && probe_acknowledge === 1'b1) begin
-            first_word_edge = edges_after;
-            first_word_time = in_ps($realtime - RING_PERIOD / 2);
-            $display("status-sweep: first word after the release, 0x%05h, at ring edge %0d after core_rst_n rose",
-                     probe_status, first_word_edge);
-            break;
-          end
-          samples++;
-          if (probe_status !== word && held === word) begin
-            held = probe_status;
-            held_time = in_ps($realtime);
-            $display("status-sweep: ring_status_q reads 0x%05h at %t, in place of W 0x%05h", held, $realtime, word);
-          end
-          if (edges_after > FIRST_WORD_EDGES) begin
-            mark_void($sformatf("no word within %0d ring edges of the release", FIRST_WORD_EDGES));
-            break;
-          end
+      // Read the words again before the reset or the edge can move them
+      check = fall < ring_edge ? fall : ring_edge;
+      #(check - $realtime);
+      flight_late = probe_hold;
+      held_late = probe_status;
+      #(fall - $realtime);
+      core_rst_n = 1'b0;
+
+      // The holding word after each core_clk edge from the fall, read half a
+      // period after the edge, and the ring's word half a ring period after
+      // the edge
+      fork
+        for (int index = 0; index < RELOADS; index++) begin
+          @(posedge core_clk);
+          reload_time[index] = $realtime;
+          #(core_period / 2);
+          reload_word[index] = probe_hold;
         end
-      end
-    join
+        begin
+          flight_edge = flight_late;
+          if (ring_edge > $realtime) begin
+            #(ring_edge - $realtime);
+            flight_edge = probe_hold;
+          end
+          #(ring_edge + RING_PERIOD / 2 - $realtime);
+          result = probe_status;
+          strobe_set = strobe_rose;
+          clocks_seen = clocked;
+          watching = 1'b0;
+        end
+      join
 
-    if (capture_time >= release_time) mark_void("the ring capture came after the release");
-    if (!next_word_taken) mark_void("no edge reached the registers that sample the compare");
-    $display("status-sweep: %0d samples from the edge up to the first word after the release", samples);
-    line = $sformatf("STATUS-SWEEP offset_ps=%0d edge=%0d fall=%0d release=%0d w=%05h w_next=%05h held=%05h held_at=%0d",
-                     offset_ps, in_ps(edge_time), in_ps(fall_time), in_ps(release_time), word, next_word, held,
-                     held_time);
-    line = {line, $sformatf(" port=%05h flops=%b%b clear_a=%0d clear_b=%0d compare_a=%0d compare_b=%0d",
-                            port_word, flops[1], flops[0], clear_a_time, clear_b_time, compare_a_time, compare_b_time)};
-    line = {line, $sformatf(" clock_a=%0d clock_b=%0d sample_first=%0d sample_last=%0d enable_changes=%0d",
-                            clock_a_time, clock_b_time, sample_first_time, sample_last_time, enable_changes)};
-    line = {line, $sformatf(" enable_first=%0d compare_changes=%0d first_word=%0d first_word_edge=%0d void=%s",
-                            enable_first_time, compare_changes, first_word_time, first_word_edge,
-                            void_reason == "" ? "none" : void_reason)};
-    finish_run(line);
+      line = $sformatf("STATUS-SWEEP point=%0d lead_ps=%0d phase_ps=%0d ring_edge=%0d fall=%0d", points, lead_ps,
+                       phase_ps, in_ps(ring_edge), in_ps(fall));
+      line = {line, $sformatf(" strobe=%b flight=%b held=%b", strobe_set, flight, held)};
+      line = {line, $sformatf(" flight_late=%b held_late=%b flight_edge=%b", flight_late, held_late, flight_edge)};
+      line = {line, $sformatf(" result=%b clocked=%b", result, clocks_seen)};
+      for (int index = 0; index < RELOADS; index++) begin
+        line = {line, $sformatf(" core%0d=%0d reload%0d=%b", index + 1, in_ps(reload_time[index]) - in_ps(ring_edge),
+                                index + 1, reload_word[index])};
+      end
+
+      // Hold the reset, shift the next control word meanwhile, release it
+      // at the drive point and start the core again
+      fork
+        begin
+          while (reload_time[RELOADS - 1] + core_period * (RESET_CYCLES - RELOADS) > $realtime) @(posedge core_clk);
+          #(drive - 0.5) core_rst_n = 1'b1;
+        end
+        ring_shift_run();
+      join
+      repeat (4) @(posedge ring_clk);
+      ring_send_update();
+      line = {line, $sformatf(" window=%0d:%0d void=none", in_ps(window_start), in_ps($realtime))};
+      $display("%s", line);
+    end
+    $fclose(file);
+    $display("status-sweep: %0d points done at %t", points, $realtime);
+    $display("STATUS-SWEEP-RUN %s", points > 0 ? "PASS" : "FAIL");
+    $finish;
   end
 
 endmodule
