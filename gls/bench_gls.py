@@ -147,7 +147,7 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[], help="further plusarg of every run")
     parser.add_argument("--drive", help="drive point in ns, in place of the one from the port budgets")
     parser.add_argument("--misses", default="gls/misses.tsv", help="entries that fail for a listed cause")
-    parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
+    parser.add_argument("--pending", default="tb/pending", help="the project's list of open items")
     options = parser.parse_args()
 
     out = Path(options.out)

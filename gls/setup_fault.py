@@ -115,7 +115,7 @@ def run(label, command, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/flow/final.v", type=Path)
-    parser.add_argument("--sdf", default="build/gls/a0/sdf/exu_slow_1p08V_125C.sdf", type=Path,
+    parser.add_argument("--sdf", default="build/gls/b0/sdf/exu_slow_1p08V_125C.sdf", type=Path,
                         help="slow SDF as written from the layout, for the path")
     parser.add_argument("--sim-sdf", type=Path,
                         help="slow SDF that the simulation reads (default: the one beside --sdf named *_sim.sdf)")
