@@ -450,13 +450,11 @@ module exu_axi_slave (
     end
   end
 
-  // Clock the read data only while a word is shown or arrives. The return
-  // data is zero whenever no memory returns a word, so an idle output already
-  // holds zero.
+  // Clock the read data whenever the output stage is free, its load cycle
   logic rdata_enable;
   logic rdata_clk;
 
-  assign rdata_enable = out_free && (rvalid_q || skid_valid_q || return_valid);
+  assign rdata_enable = out_free;
 
   exu_clock_gate u_rdata_gate (
     .clk         (clk),
