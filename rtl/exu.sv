@@ -201,7 +201,6 @@ module exu
   ) u_decode (
     .clk         (core_clk),
     .rst_n       (core_reset_n),
-    .scan_en     (scan_en),
     .bundle      (bundle),
     .issue       (issue),
     .cancel      (cancel),

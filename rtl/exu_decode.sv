@@ -7,7 +7,6 @@ module exu_decode
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   scan_en,
   input  logic [127:0]           bundle,
   input  logic                   issue,
   input  logic                   cancel,
@@ -21,30 +20,6 @@ module exu_decode
   logic [1:0]      file_b_read;
   logic [3:0][4:0] file_a_row;
   logic [1:0][4:0] file_b_row;
-
-  // Clock the operations and fields only in an issue cycle and the cycle
-  // after it, which clears them. The flag is set through reset so that the
-  // registers clear there too.
-  logic issued_q;
-  logic decode_enable;
-  logic decode_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issued_q <= 1'b1;
-    end else begin
-      issued_q <= issue;
-    end
-  end
-
-  assign decode_enable = issue || issued_q;
-
-  exu_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (decode_enable),
-    .test_enable (scan_en),
-    .gated_clk   (decode_clk)
-  );
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
 
@@ -211,18 +186,11 @@ module exu_decode
         end
       end
 
-      // Drop everything but the ALU function and immediate when nothing issues
+      // Drop everything when nothing issues
       if (!issue) begin
-        op_next                  = '0;
-        data_next.sel_a          = '0;
-        data_next.sel_b          = '0;
-        data_next.field          = '0;
-        data_next.live           = 1'b0;
-        data_next.row            = '0;
-        data_next.mac_multiply   = 1'b0;
-        data_next.mac_negate     = 1'b0;
-        data_next.mac_accumulate = 1'b0;
-        data_next.loop_immediate = 1'b0;
+        op_next         = '0;
+        data_next.sel_a = '0;
+        data_next.sel_b = '0;
       end
     end
 
@@ -235,31 +203,8 @@ module exu_decode
       assign file_b_row[s]  = spec_b - 5'd8;
     end
 
-    // Register the operand selects, the ALU function and the immediate into
-    // E1 on the free-running clock. They start the slot ALU paths, which keep
-    // their common clock path with the bypass registers.
-    alu_ctrl_t            alu_q;
-    logic [SEL_WIDTH-1:0] sel_a_q;
-    logic [SEL_WIDTH-1:0] sel_b_q;
-    logic [31:0]          imm_q;
-
-    always_ff @(posedge clk) begin
-      alu_q   <= data_next.alu;
-      sel_a_q <= data_next.sel_a;
-      sel_b_q <= data_next.sel_b;
-      imm_q   <= data_next.imm;
-    end
-
-    // Register the operation and the other fields into E1
-    logic [19:0] field_q;
-    logic        live_q;
-    logic [4:0]  row_q;
-    logic        mac_multiply_q;
-    logic        mac_negate_q;
-    logic        mac_accumulate_q;
-    logic        loop_immediate_q;
-
-    always_ff @(posedge decode_clk or negedge rst_n) begin
+    // Register into E1
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_op[s] <= '0;
       end else begin
@@ -267,29 +212,9 @@ module exu_decode
       end
     end
 
-    always_ff @(posedge decode_clk) begin
-      field_q          <= data_next.field;
-      live_q           <= data_next.live;
-      row_q            <= data_next.row;
-      mac_multiply_q   <= data_next.mac_multiply;
-      mac_negate_q     <= data_next.mac_negate;
-      mac_accumulate_q <= data_next.mac_accumulate;
-      loop_immediate_q <= data_next.loop_immediate;
+    always_ff @(posedge clk) begin
+      slot_data[s] <= data_next;
     end
-
-    assign slot_data[s] = '{
-      alu:            alu_q,
-      sel_a:          sel_a_q,
-      sel_b:          sel_b_q,
-      imm:            imm_q,
-      field:          field_q,
-      live:           live_q,
-      row:            row_q,
-      mac_multiply:   mac_multiply_q,
-      mac_negate:     mac_negate_q,
-      mac_accumulate: mac_accumulate_q,
-      loop_immediate: loop_immediate_q
-    };
 
   end
 
