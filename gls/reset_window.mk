@@ -39,7 +39,6 @@ b0-status-sweep: sdf gls/status_sweep.py gls/status_sweep_tb.sv $(GLS_HARNESS)
 	  || failed=$$((failed + 1)); \
 	  echo "status-sweep: B0 $(corner) in $$(( $$(date +%s) - start )) s"; ) \
 	cat $(foreach corner,$(STATUS_SWEEP_CORNERS),$(STATUS_SWEEP_DIR)/$(corner)/summary.txt) > $(STATUS_SWEEP_DIR)/summary.txt; \
-	grep '^STATUS-SWEEP' $(STATUS_SWEEP_DIR)/summary.txt; \
 	echo "status-sweep: tables in $(STATUS_SWEEP_DIR)/*/status_sweep.tsv"; \
 	test $$failed -eq 0
 
@@ -53,7 +52,6 @@ a2-status-sweep: $(A2_NETLIST) $(A2_SDF_FILES) gls/status_sweep.py gls/status_sw
 	  && shown=$$((shown + 1)); \
 	  echo "status-sweep: A2 $(corner) in $$(( $$(date +%s) - start )) s"; ) \
 	cat $(foreach corner,$(STATUS_SWEEP_CORNERS),$(A2_SWEEP_DIR)/$(corner)/summary.txt) > $(A2_SWEEP_DIR)/summary.txt; \
-	grep '^STATUS-SWEEP' $(A2_SWEEP_DIR)/summary.txt; \
 	if [ $$shown -eq $(words $(STATUS_SWEEP_CORNERS)) ]; then \
 	  echo "a2-status-sweep: PASS, A2 still loads bad words inside its band at each corner ($(STATUS_SWEEP_CORNERS)), so the sweep sees the fault that B0 removes"; \
 	else echo "a2-status-sweep: FAIL, A2's band was not shown at every corner"; exit 1; fi

@@ -760,6 +760,221 @@ inputs, each failing with its own message. The 201 judged runs reported
 4,459 timing-check violations on 62 flop and check pairs, each allowed by a
 rule, and two runs failed as ``gls_scan_data_model`` lists them.
 
+Revision B0
+-----------
+
+From revision B0 on, ``make gls`` simulates B0 alone. Revisions A0, A1 and
+A2 are simulated by release 1.5's own ``make gls`` in the build that ``make
+r15-src`` unpacks. The steps and rules are those above: every bench entry
+at ``func122``'s 8.138 ns at slow and fast, the crossing entries at four
+more seeds, the scan shift through every chain, the four-state reset check,
+the SDF comparison and the crossing table, with every timing-check
+violation allowed only by a rule of ``gls/judge.py``. The R3-10 sweep and
+A2's lead timing stay with release 1.5. ``make gls-layout`` copies
+``final.def`` and ``final.v`` into ``build/gls/b0/layout`` before the runs,
+and every step reads that copy, so a rebuild of the layout while the runs
+go on cannot change their input. Four runs of two threads each share eight
+threads.
+
+SDF views of B0
+~~~~~~~~~~~~~~~
+
+B0's worst ``func122`` setup path at slow starts at an input port
+(``s_axi_awlen[2]`` to ``u_axi.target_q[2]``, 0.320 ns with sign-off's
+margins), and the SDF stage of the flow reports the worst path with
+``get_pins``, which finds no pin of that name, so the stage stops with
+"STA-0511 report_checks command failed". The runs below used a copy of the
+stage that looks the start and end up among the ports as well
+(``SDF_SCRIPT`` names it). Until the flow's stage takes the same change,
+``make gls`` fails at its SDF views. With that copy, the SDF comparison
+passes at both corners with every stage equal to the report's 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stages
+     - path, timing / SDF
+   * - setup at slow, ``s_axi_awlen[2]`` to ``u_axi.target_q[2]``
+     - 59
+     - 3.3256 / 3.3256 ns
+   * - hold at fast, ``u_regfile.g_row[2].row_q[21]`` to ``g_row[6].row_q[21]`` (``SCD``)
+     - 40
+     - 0.1828 / 0.1828 ns
+
+The drive and read point is 6.05 ns at slow and 4.99 ns at fast, inside
+every port window.
+
+Status word at a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0 clocks ``ring_status_q`` and ``ring_status_spare_q`` through one clock
+gate (``u_ring.u_status_gate``, ``sg13g2_slgcp_1``) whose enable is
+``status_strobe_q``, and ``status_hold_q`` stops loading while the core
+link reset is asserted. ``make b0-status-sweep`` shows that a core reset
+at any lead leaves the last word or the word in flight, whole.
+
+``gls/status_sweep.py`` runs ``gls/status_sweep_tb.sv`` on the final
+netlist with the SDF. The bench loads eight four-bundle blocks whose
+addresses form a distance-4 code in ``PC[8:2]`` and keeps the core running
+through them. For each point it waits for a ring edge at which the strobe
+will be set, with the ring's word and the word in flight both from the
+running core and differing in at least four bits, puts a ``core_clk`` edge
+at the point's phase before the edge that loads the word, and drops
+``core_rst_n`` at the point's lead before that edge. It records whether the
+strobe rose, the last word, the word in flight, ``status_hold_q`` after six
+``core_clk`` edges, ``ring_status_q`` with the four flag bits 20 ns after
+the edge, and whether each of the 19 status flops saw a clock edge. Leads
+run from -1.0 to 38.95 ns in 50 ps steps, a whole ring period, at 16 phases
+509 ps apart. A point fails on a mix, an unknown, the core's status in
+reset, flops that split on the clock, or the word in flight at a lead of
+4.5 ns or more. It is void where the strobe did not rise or the words are
+too close, and the sweep fails on more than 10% void points, on a lead void
+at every phase, on a run that it cannot read, and on any violation that no
+rule allows. ``make a2-status-sweep`` runs the same sweep on A2's final
+netlist and SDF from release 1.5's build, and passes only if A2 loads bad
+words inside the leads at which, by release 1.5's timing of A2's SDF, the
+cleared strobe reaches some status bits before the edge and others after
+it (2.598 to 3.968 ns at slow, 0.992 to 1.546 ns at fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, corner
+     - points
+     - void
+     - bad
+     - word in flight loaded up to
+     - last word kept from
+     - violations at the status gate
+   * - B0 slow
+     - 12,800
+     - 0
+     - 0
+     - 2.250 ns
+     - 2.300 ns
+     - 16, setup of ``GATE``, all at 2.300 ns, last word kept
+   * - B0 fast
+     - 12,800
+     - 0
+     - 0
+     - 0.850 ns
+     - 0.900 ns
+     - 16, setup of ``GATE``, all at 0.900 ns, last word kept
+   * - A2 slow
+     - 12,800
+     - 0
+     - 308
+     - 2.650 ns
+     - 3.650 ns
+     - no gate
+   * - A2 fast
+     - 12,800
+     - 0
+     - 97
+     - 1.000 ns
+     - 1.350 ns
+     - no gate
+
+In B0 the decision lies at one lead for all 16 phases, and at every point
+the 19 status flops were all clocked or none was (1,056 and 608 points with
+the word in flight). A2 mixes the two words or leaves unknown bits from
+2.70 to 3.60 ns at slow and 1.05 to 1.30 ns at fast. That is wider than
+release 1.5's band of 3.25 to 3.65 ns, because that sweep held the halted
+core's word, which differs from the word in flight in other bits. The sweep
+reports
+
+::
+
+  STATUS-SWEEP PASS (B0 slow: 12800 points, 0 bad, 0 void)
+  STATUS-SWEEP PASS (B0 fast: 12800 points, 0 bad, 0 void)
+  STATUS-SWEEP BAND SHOWN (A2 slow: 304 bad points at leads 2700 to 3600 ps inside the band 2598 to 3968 ps, 4 outside it, 0 void)
+  STATUS-SWEEP BAND SHOWN (A2 fast: 96 bad points at leads 1050 to 1300 ps inside the band 992 to 1546 ps, 1 outside it, 0 void)
+
+A2's five bad points outside the band (2.00 to 2.05 and 2.50 to 2.55 ns at
+slow, 0.95 ns at fast) load two unknown flag bits that ``status_hold_q``
+already held before the edge: the kit's flop model checks the scan data pin
+of ``status_hold_spare_q[0]`` and ``[2]`` while scan is off, as in the
+``gls_scan_data_model`` case of release 1.5. Two bad inputs must fail:
+``make b0-status-sweep-void`` holds the strobe low ("STATUS-SWEEP FAIL (B0
+slow: 168 void points, more than 10%; 21 leads void at every phase, first
+0 ps)"), and ``make b0-status-sweep-late-clear`` makes the wire into the
+strobe's clear 4 ns later in a copy of the fast SDF, so that the word in
+flight loads up to 4.85 ns ("STATUS-SWEEP FAIL (B0 fast: 64 bad points)").
+Both corners of B0 took 418 s with eight runs of one thread at a time, and
+A2 369 s.
+
+The status clock gate's timing check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate's latch checks ``GATE`` against the rising ``CLK``, and a sweep
+that lands the strobe's clear next to the edge fires it: at slow ``GATE``
+fell 168 ps before ``CLK`` at the gate against a setup of 224 ps. The gate
+is treated as a synchronizer's first stage. ``gls/exempt.py`` lists it
+(scheme ``clock gate``), the harness holds its notifier, and the judge's
+rule "status gate decision" allows a setup or hold violation there only
+within one ``ring_clk`` period after the link reset's clear reached
+``status_strobe_q``. Any other check of the gate fails the run. The latch
+is the one element that decides at that edge, and every status flop follows
+the one gated clock, so the outcome that matters is whether the whole word
+loads, which the sweep checks point by point. How long a latch that goes
+metastable takes to settle is outside a model without widths. Note that
+the kit's latch model cannot turn unknown through its notifier at all,
+because its level rows outrank the notifier's edge row whenever the clock
+is 0 or 1, as Verilog's rules for primitives give it (a five-line bench of
+the primitive shows it). Holding the notifier therefore changes nothing
+in these runs, and the rule is what the treatment adds. ``make
+gls-bad-status-gate`` raises the gate's ``GATE`` setup to 39.9 ns in a copy
+of the slow SDF, and the ring entry must fail the judge, since no clear of
+the strobe explains those violations: "fail: violation 481088 ps
+u_ring.u_status_gate.u_cell setup short by 818 ps: a check of the status
+clock gate with no clear of its enable in the period before it" (1,648
+such failures).
+
+Runs on B0
+~~~~~~~~~~
+
+``make gls`` ran with ``SDF_SCRIPT`` naming the corrected copy of the SDF
+stage and ``FLOW_DIR`` naming a folder that held a copy of B0's layout of
+26 December, 00:23 (``final.def`` 95516966b355aae0, ``final.v``
+cf67974e05d0b2f7 by SHA-256), written before the layout's own extraction.
+It took 31 minutes and ended "21 passed, 0 failed":
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - SDF comparison, slow and fast
+     - pass, 8 s
+   * - bench at slow, 12 entries, point 6.05 ns
+     - pass, 142 s
+   * - bench at fast, 12 entries, point 4.99 ns
+     - pass, 129 s
+   * - crossing entries at four more seeds, slow and fast (25 runs each)
+     - pass, 246 s and 235 s, ``reset_core`` at seed 209 included
+   * - scan shift, 8 chains (647 647 647 646 647 647 646 99 flops), slow and fast
+     - pass, 0 violations
+   * - four-state reset check, slow, 8.68 ns
+     - pass, 4,843 checks
+   * - status sweep, B0, slow and fast
+     - pass, 25,600 points, 0 bad, 0 void
+   * - status sweep, A2, slow and fast
+     - band shown, 400 bad points inside it
+   * - crossing table
+     - pass, 616 rows from 64 runs
+   * - nine bad inputs
+     - each failed with its own message
+
+The bad setup path is now IMEM1's ``A_DOUT[19]`` to
+``u_fetch.bundle_q[83]``, 6.7863 ns, and the bench fails at 6.748 ns with
+79 violations; the bad hold flop is ``spare_mac1_5_flop_6`` (chain 6,
+position 90). The 323 judged runs, sweeps included, reported 5,210
+violations on 38 flop and check pairs, each allowed by a rule, and the
+list of misses is empty for B0. The layout was being rebuilt while these
+runs went on, so they have to be repeated on B0's final layout with ``make
+gls`` once its SDF stage reports a path that starts at a port.
+
 What the simulation does not cover
 ----------------------------------
 
@@ -779,3 +994,7 @@ What the simulation does not cover
   is reported but corrupts no data; none fired in these runs.
 - The kit's flop models check the scan data pin while scan is off, which
   the silicon does not need.
+- In B0, how the status clock gate's latch settles when its enable falls
+  inside its window: the simulation takes one outcome for the whole word,
+  and a clock pulse that some status flops take and others miss is not
+  modelled.
