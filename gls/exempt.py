@@ -219,15 +219,21 @@ def main():
         say(f"FAIL, {len(faults)} faults, no list written")
         return 1
 
+    # Compare the entries without their paths, whose buffers change with
+    # every placement of a full-layer revision
     if args.check:
         committed = read_list(args.check)
-        if committed != entries:
-            for row in sorted(set(committed) ^ set(entries)):
-                where = "only in the committed list" if row in committed else "only in the netlist"
+        listed = {row[:4] for row in committed}
+        found = {row[:4] for row in entries}
+        if listed != found:
+            for row in sorted(listed ^ found):
+                where = "only in the committed list" if row in listed else "only in the netlist"
                 say(f"{where}: {row[0]} ({row[1]} {row[2]})")
             say(f"FAIL, {args.netlist} differs from {args.check}")
             return 1
-        say(f"{len(entries)} entries equal to {args.check}")
+        moved = sum(row not in committed for row in entries)
+        say(f"{len(entries)} entries equal to {args.check}"
+            + (f", {moved} of them along other buffers" if moved else ""))
     if args.list:
         args.list.parent.mkdir(parents=True, exist_ok=True)
         args.list.write_text(render(netlist, entries))
