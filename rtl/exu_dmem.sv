@@ -92,47 +92,36 @@ module exu_dmem (
     end
   end
 
-  // Load bank pin registers. Between accesses they follow the AXI request, so
-  // each bank's clock runs only on a core access, in the cycle after one, and
-  // after the slave loads a new request.
-  logic [3:0] pin_enable;
-  logic [3:0] pin_clk;
+  // Clock the bank pin registers only where their value can change. Between
+  // accesses they follow the AXI request, so the clock runs on a core access,
+  // in the cycle after one, and after the slave loads a new request.
+  logic pin_enable;
+  logic pin_clk;
 
-  for (genvar b = 0; b < 4; b++) begin : g_pin
+  assign pin_enable = (|core_hit) || (|core_hit_q) || axi_updated;
 
-    assign pin_enable[b] = core_hit[b] || core_hit_q[b] || axi_updated;
+  exu_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
 
-    exu_clock_gate u_pin_gate (
-      .clk         (clk),
-      .enable      (pin_enable[b]),
-      .test_enable (scan_en),
-      .gated_clk   (pin_clk[b])
-    );
-
-    logic        we_q;
-    logic [8:0]  addr_q;
-    logic [31:0] wdata_q;
-    logic [3:0]  strb_q;
-
-    always_ff @(posedge pin_clk[b]) begin
+  // Load bank pin registers
+  always_ff @(posedge pin_clk) begin
+    for (int b = 0; b < 4; b++) begin
       if (core_hit[b]) begin
-        we_q    <= core_we;
-        addr_q  <= core_addr[10:2];
-        wdata_q <= core_wdata;
-        strb_q  <= 4'hF;
+        pin_we_q[b]    <= core_we;
+        pin_addr_q[b]  <= core_addr[10:2];
+        pin_wdata_q[b] <= core_wdata;
+        pin_strb_q[b]  <= 4'hF;
       end else begin
-        we_q    <= axi_we;
-        addr_q  <= axi_addr[10:2];
-        wdata_q <= axi_wdata;
-        strb_q  <= axi_strb;
+        pin_we_q[b]    <= axi_we;
+        pin_addr_q[b]  <= axi_addr[10:2];
+        pin_wdata_q[b] <= axi_wdata;
+        pin_strb_q[b]  <= axi_strb;
       end
     end
-
-    assign pin_we_q[b]    = we_q;
-    assign pin_addr_q[b]  = addr_q;
-    assign pin_wdata_q[b] = wdata_q;
-    assign pin_strb_q[b]  = strb_q;
-
   end
 
   // Banks with capture registers

@@ -235,57 +235,47 @@ module exu_fetch (
   assign issue  = d_valid && !stop_request;
   assign cancel = d_cancel || redirect;
 
-  // Update each loop level, clocked only when a start, a loop operation, a
-  // branch or its end can change it
-  for (genvar lv = 0; lv < 2; lv++) begin : g_level
+  // Clock the loop levels only when a start, a loop operation, a branch or a
+  // loop end can change them
+  logic loop_enable;
+  logic loop_clk;
 
-    logic        level_write;
-    logic        level_enable;
-    logic        level_clk;
-    logic        active_q;
-    logic [8:0]  start_q;
-    logic [8:0]  end_q;
-    logic [15:0] count_q;
+  assign loop_enable = start || loop_write || branch_taken || (|loop_hit);
 
-    assign level_write  = loop_write && (loop_level == lv[0]);
-    assign level_enable = start || level_write || branch_taken || loop_hit[lv];
+  exu_clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (loop_enable),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
 
-    exu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (level_enable),
-      .test_enable (scan_en),
-      .gated_clk   (level_clk)
-    );
-
-    always_ff @(posedge level_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        active_q <= 1'b0;
-        start_q  <= '0;
-        end_q    <= '0;
-        count_q  <= '0;
-      end else if (start) begin
-        active_q <= 1'b0;
-      end else if (level_write) begin
-        active_q <= 1'b1;
-        start_q  <= loop_start;
-        end_q    <= loop_end;
-        count_q  <= loop_count;
-      end else if (branch_taken) begin
-        if (loop_outside[lv]) begin
-          active_q <= 1'b0;
+  // Update the loop levels
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_active  <= '0;
+      loop_start_q <= '0;
+      loop_end_q   <= '0;
+      loop_count_q <= '0;
+    end else if (start) begin
+      loop_active <= '0;
+    end else begin
+      for (int lv = 0; lv < 2; lv++) begin
+        if (loop_write && (loop_level == lv[0])) begin
+          loop_active[lv]  <= 1'b1;
+          loop_start_q[lv] <= loop_start;
+          loop_end_q[lv]   <= loop_end;
+          loop_count_q[lv] <= loop_count;
+        end else if (branch_taken) begin
+          if (loop_outside[lv]) begin
+            loop_active[lv] <= 1'b0;
+          end
+        end else if (loop_repeat[lv]) begin
+          loop_count_q[lv] <= loop_count_q[lv] - 16'd1;
+        end else if (loop_hit[lv]) begin
+          loop_active[lv] <= 1'b0;
         end
-      end else if (loop_repeat[lv]) begin
-        count_q <= count_q - 16'd1;
-      end else if (loop_hit[lv]) begin
-        active_q <= 1'b0;
       end
     end
-
-    assign loop_active[lv]  = active_q;
-    assign loop_start_q[lv] = start_q;
-    assign loop_end_q[lv]   = end_q;
-    assign loop_count_q[lv] = count_q;
-
   end
 
   // Collect the sticky status bits, an event beating a clear in the same cycle
