@@ -52,10 +52,8 @@ set canyon_margin 0.075
 set canyon_width [expr {ceil($canyon_demand * (1 + $canyon_margin) / $canyon_tracks_per_um / $site_width) * $site_width}]
 
 # Pins
-set pin_layers_vertical {Metal2 Metal4}
-set pin_layers_horizontal {Metal3}
-set clock_pin_span 40.0
-set axi_pin_span 400.0
+# B0 keeps revision A2's pins, whose list is written from A2's abstract.
+set pin_plan tests/cases/a2_pins.txt
 
 # Power grid
 set rail_width 0.44

@@ -8,11 +8,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# Place once to find where the ports want to be
-puts "gplace: first pass without ports"
-global_placement -skip_io -density $place_density
-source flow/pins.tcl
-
 puts "gplace: timing-driven pass"
 global_placement -timing_driven -density $place_density
 
