@@ -90,6 +90,12 @@ set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set scan_enable_fanout 8
 set sync_first_stage_patterns {*_sync.meta$* *_sync.meta??[0-9]* *.g_sync_assert.sample??0??*}
 
+# Tie-offs
+# A tie cell serves at most eight constant pins, the kit's fanout limit,
+# within 100 um of wire around them.
+set tie_group_size 8
+set tie_group_reach 100.0
+
 # Spare cells
 set spare_pitch 100.0
 set spare_share 0.03

@@ -243,6 +243,8 @@ def stage_commands(path, seen=None):
     for number, line in enumerate(lines, 1):
         match = ADDS_CELLS.match(line)
         if not match:
+            if "odb::dbInst_create" in line:
+                commands.append(f"{path}:{number} {line.strip()}")
             continue
         if match.group(1) == "source":
             words = line.split()
@@ -321,6 +323,8 @@ def main():
                         help="a stage's DEF, and the database or netlist that it was written from")
     parser.add_argument("--script", nargs=2, action="append", default=[], metavar=("STAGE", "SCRIPT"),
                         help="the flow script that makes a layout stage")
+    parser.add_argument("--max-buffers", type=int, default=None,
+                        help="fail where a stage has more buffers and inverters behind ties than this")
     parser.add_argument("--tsv", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -346,8 +350,8 @@ def main():
                 last_layout = names
 
             buffers = sum(row["cells"] for group, row in rows.items() if group != "tie")
-            print(f"tieoffs: {revision} {stage}: {components} components, {rows['tie']['cells']} tie cells, "
-                  f"{buffers} buffers and inverters behind ties ({rows['rebuffer']['cells']} rebuffer, "
+            print(f"tieoffs: {revision} {stage}: {components} components, {rows['tie']['cells']} tie cells "
+                  f"of {rows['tie']['area_um2']:.0f} um2, {buffers} buffers and inverters behind ties ({rows['rebuffer']['cells']} rebuffer, "
                   f"{rows['fanout']['cells']} fanout, {rows['synthesis']['cells']} synthesis, "
                   f"{rows['other']['cells']} other)", flush=True)
             results.append({"revision": revision, "stage": stage, "source": source,
@@ -360,6 +364,20 @@ def main():
     for line in write_outputs(results, args.tsv, args.summary, attribution):
         print(line)
     print(f"tieoffs: wrote {args.tsv} and {args.summary}")
+
+    # Hold every stage to the limit
+    if args.max_buffers is None:
+        return 0
+    over = []
+    for result in results:
+        buffers = sum(row["cells"] for group, row in result["rows"].items() if group != "tie")
+        if buffers > args.max_buffers:
+            over.append(f"{result['revision']} {result['stage']} {buffers}")
+    if over:
+        print(f"tieoffs: FAIL, buffers and inverters behind ties above {args.max_buffers}: " + ", ".join(over))
+        return 1
+    print(f"tieoffs: PASS, at most {args.max_buffers} buffers and inverters behind ties at each of "
+          f"{len(results)} stages")
     return 0
 
 
