@@ -416,18 +416,19 @@ proc scan_loads {net} {
   return $found
 }
 
-# Tell whether a net reaches a port through buffers
+# Tell whether a net reaches a port through buffers and pairs of inverters
 proc drives_port {net port} {
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    if {!$inverted && $port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
       return 1
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst getFirstOutput] getNet]
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
+        lappend nets [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ ($kind eq "inv")}]]
       }
     }
   }
@@ -495,7 +496,8 @@ result chains [expr {[llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 9] {; }] : "lengths {$lengths}, chain $ring_chain on ring_clk"}]
 
 # Check that scan_en reaches every enable pin, in its own polarity, through
-# buffers and inverters of bounded fanout
+# buffers and inverters of bounded fanout. The clock gates of the spare flops
+# take it on GATE.
 set enable_faults {}
 set enable_pins 0
 set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
@@ -510,7 +512,8 @@ while {[llength $nets]} {
     set inst [$iterm getInst]
     if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
       lappend nets [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ ($kind eq "inv")}]]
-    } elseif {[[$iterm getMTerm] getName] eq "SCE" && !$inverted} {
+    } elseif {!$inverted && ([[$iterm getMTerm] getName] eq "SCE"
+        || ([string match spare_* [$inst getName]] && [[$iterm getMTerm] getName] eq "GATE"))} {
       incr enable_pins
     } else {
       lappend enable_faults "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName][expr {$inverted ? " inverted" : ""}]"

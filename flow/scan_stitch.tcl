@@ -107,11 +107,12 @@ lappend chains [stripe_order [dict get $units ring_clk]]
 
 # End each chain on a flop whose output is known after reset
 # Chains that ended on register-file or accumulator flops, which no reset
-# clears, left scan_out unknown in functional mode. A spare flop (data tied
-# low) is moved to the end where the chain has one, else a flop with a reset.
+# clears, left scan_out unknown in functional mode. Spare flops count as
+# unknown too, because their clock gate is held off and their data never
+# reaches them outside shift.
 proc known_after_reset {inst} {
   if {[string match spare_* [$inst getName]]} {
-    return 2
+    return 0
   }
   set reset [[$inst findITerm RESET_B] getNet]
   if {$reset eq "NULL"} {
@@ -128,19 +129,14 @@ proc known_after_reset {inst} {
 set ended {}
 foreach order $chains {
   set pick -1
-  set best 0
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
     set inst [lindex $order $index]
     if {[$inst getName] in $second_stages || [dict exists $followers [$inst getName]]} {
       continue
     }
-    set known [known_after_reset $inst]
-    if {$known > $best} {
+    if {[known_after_reset $inst]} {
       set pick $index
-      set best $known
-      if {$known == 2} {
-        break
-      }
+      break
     }
   }
   if {$pick < 0} {

@@ -194,8 +194,8 @@ puts [format "spares: %d grid clusters of %d tiles with rows, at %.1f x %.1f um,
 # Share the rest of the budget among the dense clusters
 set units [expr {max($spare_min_units, int(($budget - $grid_area - $fixed_units * $unit_area) / $spot_count / $unit_area))}]
 
-# Put dense clusters around the MAC round stages, the drivers of each slot's
-# saturation net and the ring logic. A pattern names instances, or with
+# Put dense clusters around the MAC round stages, each slot's sticky
+# saturation flag and the ring logic. A pattern names instances, or with
 # net: the driver of a net. Ring clusters alternate ring_clk and core_clk
 # flops, so that both ends of a new ring register and its status flag are
 # there.
@@ -250,6 +250,64 @@ foreach {spot_name patterns clock spot_units} $spare_hot_spots {
     add_cluster spare_${spot_name}_$unit $spot $spare_gates $unit_clock
     lappend cluster_points [list [expr {double([lindex $spot 0]) / $dbu}] [expr {double([lindex $spot 1]) / $dbu}]]
   }
+}
+
+# Put the spare flops of each clock behind a clock gate that is held off.
+# The gate opens on GATE or SCE alike. SCE is tied low, and a metal-only
+# change opens the gate by moving SCE onto the tie-high net of a nearby
+# cluster. GATE takes scan_en, so that the chains still shift through the
+# spare flops. The other way round, with GATE tied, the timer takes the gated
+# clock for a constant in every mode and leaves the spare flops untimed in
+# shift too.
+set gate_index 0
+foreach clock {core_clk ring_clk} {
+  set flop_clocks {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [[dict get $clock_nets $clock] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $spare_flop} {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend flop_clocks $iterm
+    }
+  }
+  if {![llength $flop_clocks]} {
+    continue
+  }
+  set name spare_gate_$gate_index
+  set spot [row_spot [expr {$sum_x / [llength $flop_clocks] / $dbu}] [expr {$sum_y / [llength $flop_clocks] / $dbu}] 100.0]
+  if {$spot eq {}} {
+    error "spares: no row near the middle of the $clock spare flops"
+  }
+  lassign $spot x y orient
+  set low_net [odb::dbNet_create $block ${name}_low]
+  set gated_net [odb::dbNet_create $block ${name}_clock]
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie_low] ${name}_tie_low]
+  set gate [odb::dbInst_create $block [$db findMaster $spare_clock_gate] ${name}_clock_gate]
+  foreach inst [list $tie $gate] {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+    set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+    incr spare_cells
+  }
+  [$tie findITerm L_LO] connect $low_net
+  [$gate findITerm SCE] connect $low_net
+  [$gate findITerm GATE] connect $scan_enable_net
+  [$gate findITerm CLK] connect [dict get $clock_nets $clock]
+  [$gate findITerm GCLK] connect $gated_net
+  foreach iterm $flop_clocks {
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  $tie setDoNotTouch 1
+  $low_net setDoNotTouch 1
+  puts [format "spares: %d %s flops behind %s, held off, at %.0f %.0f" [llength $flop_clocks] $clock \
+    [$gate getName] [expr {double([lindex $spot 0]) / $dbu}] [expr {double([lindex $spot 1]) / $dbu}]]
+  incr gate_index
 }
 
 # Report the share and the farthest any row lies from a cluster
