@@ -1,30 +1,64 @@
 # Global-route adjustments
 
-# Find the canyons, with the mouths that are kept free of cells
+# Find the canyons with their mouths, and the lanes beside the bank columns,
+# which are all kept free of cells
 source flow/canyons.tcl
 lassign [canyon_boxes] west_canyon east_canyon
 set canyon_low [expr {[lindex $west_canyon 1] - $mouth_depth}]
 set canyon_high [expr {[lindex $west_canyon 3] + $mouth_depth}]
-set west_column [expr {[lindex $west_canyon 0] - $mouth_margin}]
-set stack_west [expr {[lindex $west_canyon 2] + $mouth_margin}]
-set stack_east [expr {[lindex $east_canyon 0] - $mouth_margin}]
-set east_column [expr {[lindex $east_canyon 2] + $mouth_margin}]
+set open_boxes [list \
+  [list [expr {[lindex $west_canyon 0] - $mouth_margin}] $canyon_low [expr {[lindex $west_canyon 2] + $mouth_margin}] $canyon_high] \
+  [list [expr {[lindex $east_canyon 0] - $mouth_margin}] $canyon_low [expr {[lindex $east_canyon 2] + $mouth_margin}] $canyon_high] \
+  {*}[lane_boxes]]
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set die_ux [expr {[$die xMax] / double($dbu)}]
 set die_uy [expr {[$die yMax] / double($dbu)}]
 
-# Open Metal2 in the canyons and their mouths to the light adjustment of the
-# upper layers. They hold no cells, so nothing there needs Metal2 for pin access,
-# and their vertical tracks are all that joins the north of the block to the
-# rest. The router rounds each gcell's tracks down after every cut, so the
-# cut outside is taken 0.02 short to land on the core's own track count.
-set outside [list \
-  [list 0 0 $die_ux $canyon_low] \
-  [list 0 $canyon_high $die_ux $die_uy] \
-  [list 0 $canyon_low $west_column $canyon_high] \
-  [list $stack_west $canyon_low $stack_east $canyon_high] \
-  [list $east_column $canyon_low $die_ux $canyon_high]]
+# Shrink each free area to the whole gcells inside it
+set open_gcells [lmap box $open_boxes {
+  lassign $box low_x low_y high_x high_y
+  list [expr {ceil($low_x / $gcell_size - 1e-6) * $gcell_size}] [expr {ceil($low_y / $gcell_size - 1e-6) * $gcell_size}] \
+    [expr {floor($high_x / $gcell_size + 1e-6) * $gcell_size}] [expr {floor($high_y / $gcell_size + 1e-6) * $gcell_size}]
+}]
+
+# Tile the rest of the die with rectangles that meet on gcell edges.
+# The router cuts every gcell that a region touches, so a gcell on the seam
+# of two regions that overlap by even a little is cut twice. Each rectangle
+# therefore ends one database unit short of the gcell edge that it shares.
+set xs [lsort -real -unique [concat 0.0 $die_ux {*}[lmap box $open_gcells {lindex $box 0}] {*}[lmap box $open_gcells {lindex $box 2}]]]
+set ys [lsort -real -unique [concat 0.0 $die_uy {*}[lmap box $open_gcells {lindex $box 1}] {*}[lmap box $open_gcells {lindex $box 3}]]]
+set outside {}
+set short [expr {1.0 / $dbu}]
+foreach low_y [lrange $ys 0 end-1] high_y [lrange $ys 1 end] {
+  set run_start {}
+  foreach low_x [lrange $xs 0 end-1] high_x [lrange $xs 1 end] {
+    set free 0
+    foreach box $open_gcells {
+      lassign $box box_low_x box_low_y box_high_x box_high_y
+      if {$box_low_x <= $low_x && $high_x <= $box_high_x && $box_low_y <= $low_y && $high_y <= $box_high_y} {
+        set free 1
+      }
+    }
+    if {!$free && $run_start eq {}} {
+      set run_start $low_x
+    }
+    if {$free && $run_start ne {}} {
+      lappend outside [list $run_start $low_y [expr {$low_x - $short}] [expr {$high_y - $short}]]
+      set run_start {}
+    }
+  }
+  if {$run_start ne {}} {
+    lappend outside [list $run_start $low_y $die_ux [expr {$high_y == $die_uy ? $high_y : $high_y - $short}]]
+  }
+}
+
+# Open Metal2 in the canyons, their mouths and the lanes to the light
+# adjustment of the upper layers. They hold no cells, so nothing there needs
+# Metal2 for pin access, and their vertical tracks join the north of the
+# block and the lower bank channels to the rest. The router rounds each
+# gcell's tracks down after every cut, so the cut outside is taken 0.02 short
+# to land on the core's own track count.
 foreach {layer adjustment} $layer_adjustments {
   if {![dict exists $canyon_adjustments $layer]} {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -37,5 +71,4 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $cut
   }
 }
-puts [format "adjustments: canyons %.2f to %.2f and %.2f to %.2f um, from %.2f to %.2f um" \
-  $west_column $stack_west $stack_east $east_column $canyon_low $canyon_high]
+puts [format "adjustments: Metal2 open in %d areas, cut in %d regions" [llength $open_gcells] [llength $outside]]

@@ -59,6 +59,8 @@ set pin_plan tests/cases/a2_pins.txt
 set rail_width 0.44
 set strap_top_width 2.4
 set strap_top_pitch 100.8
+set rail_via_columns 2
+set crossbar_box {600.0 280.0 1000.0 560.0}
 set strap_m5_width 0.8
 set strap_m5_pitch 151.2
 set strap_m5_offset [expr {20.5 * $row_height}]
@@ -72,6 +74,7 @@ set max_signal_layer Metal5
 set top_supply_layer TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.05 Metal5 0.15}
 set canyon_adjustments {Metal2 0.05}
+set gcell_size 7.2
 
 # Placement
 set place_density 0.62

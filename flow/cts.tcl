@@ -57,11 +57,14 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] \
   [get_pins -of_objects [get_cells * -filter is_memory] -filter is_register_clock]
 
 # List the buffer nets of the core_clk tree with their fanout, arrival and driver
+# The builder may drive a level with inverters, so the walk follows them too
+# and lists only the nets that carry the clock in its own polarity.
 set tree_nets {}
-set frontier [list $core_clock_net]
+set frontier [list [list $core_clock_net 0]]
 while {[llength $frontier]} {
   set next {}
-  foreach net $frontier {
+  foreach entry $frontier {
+    lassign $entry net inverted
     set fanout 0
     set arrival {}
     foreach iterm [$net getITerms] {
@@ -70,11 +73,11 @@ while {[llength $frontier]} {
       }
       incr fanout
       set inst [$iterm getInst]
-      if {$arrival eq ""} {
+      if {$arrival eq "" && !$inverted} {
         set arrival [rise_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
       }
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend next [[$inst getFirstOutput] getNet]
+      if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+        lappend next [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ ($kind eq "inv")}]]
       }
     }
     set driver [$net getFirstOutput]
@@ -171,6 +174,20 @@ foreach round {1 2 3} {
 set hold_margin 0.1
 puts "cts: repairing setup"
 repair_timing -setup
+
+# Repair design rules on global-route wires, with the route stage's margins
+# Left to the route stage, this repair buffered some 350 nets after its
+# global route, and the incremental update of their routes left a track or
+# two of overflow in the crossbar. Done here, the buffers are in place before
+# that route.
+set rule_margin 20
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+source flow/adjustments.tcl
+global_route -allow_congestion
+estimate_parasitics -global_routing
+puts "cts: repairing design rules"
+repair_design -slew_margin $rule_margin -cap_margin $rule_margin
+estimate_parasitics -placement
 puts "cts: repairing hold"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -147,6 +147,16 @@ foreach mouth $mouths {
   puts "floorplan: cut $removed rows in the mouth at [format "%.2f %.2f" {*}[lrange $mouth 0 1]] um"
 }
 
+# Take the rows out of the lanes beside the bank columns, where the lower
+# bank pairs' channels open and their nets turn north to the canyons. On the
+# X side the rails of those rows gave the TopMetal1 strap next to the column
+# a via stack on every row, across the tracks that the turning nets need. On
+# the Y side the nearest strap stands in the halo, which has no rows.
+foreach lane [lane_boxes] {
+  set removed [remove_rows $lane]
+  puts [format "floorplan: cut %d rows in the lane from %.2f %.2f to %.2f %.2f um" $removed {*}$lane]
+}
+
 source flow/scan_swap.tcl
 source flow/pdn.tcl
 source flow/pins.tcl

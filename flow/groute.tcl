@@ -8,6 +8,7 @@ load_timing
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source flow/adjustments.tcl
 puts "groute: routing"
+file delete $flow_dir/congestion.rpt
 global_route -guide_file $flow_dir/placed.guide \
   -congestion_report_file $flow_dir/congestion.rpt -allow_congestion -verbose
 

@@ -21,7 +21,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $top_supply_layer -width $strap_top_width -pitch $strap_top_pitch \
   -offset [expr {$strap_top_pitch / 4}]
-add_pdn_connect -grid core -layers [list Metal1 $top_supply_layer]
+add_pdn_connect -grid core -layers [list Metal1 $top_supply_layer] -max_columns $rail_via_columns
 
 # Lay thin Metal5 straps over row centres, between the rails.
 # At 1.6 um the generator found no room for the rail vias beside them and left
@@ -42,3 +42,33 @@ add_pdn_connect -grid sram -layers [list Metal5 $top_supply_layer]
 
 puts "pdn: building the grid"
 pdngen
+
+# Take the rail vias off the TopMetal1 straps over the crossbar
+# Each stack closes two or three vertical tracks of its gcell column, and the
+# strap columns were where the crossbar's global route overflowed. The rails
+# there are fed from the straps at the edges of the area instead, some 400 um
+# apart, which drops about 3 mV at the grid's design load.
+set rail_via_pattern *_[expr {round($strap_top_width * 1000)}]_[expr {round($rail_width * 1000)}]_*
+lassign [lmap value $crossbar_box {expr {round($value * $dbu)}}] low_x low_y high_x high_y
+set pad_limit [expr {round(10.0 * $dbu)}]
+set removed_vias 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < $low_x || [$box xMax] > $high_x || [$box yMin] < $low_y || [$box yMax] > $high_y} {
+        continue
+      }
+      if {[$box isVia]} {
+        if {[$box getBlockVia] ne "NULL" && [string match $rail_via_pattern [[$box getBlockVia] getName]]} {
+          odb::dbSBox_destroy $box
+          incr removed_vias
+        }
+      } elseif {[[$box getTechLayer] getName] in {Metal2 Metal3 Metal4 Metal5}
+          && [$box getDX] < $pad_limit && [$box getDY] < $pad_limit} {
+        # Take the stack's landing pads too, which would float
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+puts "pdn: took $removed_vias rail vias off the straps over the crossbar"

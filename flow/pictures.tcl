@@ -31,10 +31,16 @@ if {[catch {
   # OpenROAD's router cannot route the placement again for a heat map,
   # because its region adjustments wrap Metal2's capacity round and it stops
   # on GRT-0228 here.
+  # A route without overflow leaves no report, and the picture then shows
+  # the placement alone.
   set report $picture_dir/congestion.rpt
-  set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route" $report]
-  puts "pictures: [$category getMarkerCount] congested gcell edges in $report"
-  gui::select_marker_category $category
+  if {[file size [expr {[file exists $report] ? $report : "/dev/null"}]] > 0} {
+    set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route" $report]
+    puts "pictures: [$category getMarkerCount] congested gcell edges in $report"
+    gui::select_marker_category $category
+  } else {
+    puts "pictures: no congested gcell edge"
+  }
   save_image -area $die_box -width 1600 {*}$no_supply $picture_dir/${stem}_congestion.png
   puts "pictures: wrote $picture_dir/${stem}_congestion.png"
 } message]} {

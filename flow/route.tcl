@@ -23,6 +23,7 @@ if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source flow/adjustments.tcl
 puts "route: global route"
+file delete $flow_dir/route_congestion.rpt
 global_route -guide_file $flow_dir/route.guide -congestion_report_file $flow_dir/route_congestion.rpt \
   {*}$congestion_option -verbose
 
