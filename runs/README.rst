@@ -276,5 +276,26 @@ the diagnosis and the fix that followed.
      - 47.6%
      - ``gate-sim.rst``, ``tieoffs.rst``
 
+   * - revision B0, global-route overflow, four placements for each step
+     - RTL of 89af1c1 and 1eb66f8
+     - detailed route
+     - +0.47 to +1.11 (global-route wires)
+     - 0
+     - +0.100
+     - 0 at placement, 0 to 2 at the routing stage
+     - 0
+     - 
+     - ``b0-overflow.rst``
+   * - revision B0 layout: tie split, spare clock gates held off, A2's pins, routing fixes
+     - RTL of 1eb66f8
+     - GDS with fill and views, sign-off slack and electrical PASS, ``make tieoffs``, ``make pins-check``, ``make layout-check``
+     - +0.955, +0.413 (``func122``)
+     - 0
+     - +0.079
+     - 0 at placement and at the routing stage
+     - 0
+     - 47.4%
+     - ``b0-tieoffs.rst``, ``b0-overflow.rst``
+
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

@@ -1,0 +1,184 @@
+Revision B0: global-route overflow
+==================================
+
+A0 left one track of overflow at the routing stage, at the east mouth of
+the lower X bank pair's channel beside a TopMetal1 strap (review case R9-4).
+B0 must end global route with no overflow at the placement and routing
+stages, with ``ROUTE_ALLOW_CONGESTION`` at 0, and detailed routing with no
+violation, while the straps keep their pitch, offsets and widths. Every run
+here is judged at the global route of ``make groute`` (placement) and at the
+two global routes of the route stage: the first one, and the incremental
+update after its repairs. Runs marked with a seed used
+``global_placement -random_seed`` in a scratch copy of the stage script, to
+see whether a result holds beyond one placement.
+
+Cause
+-----
+
+The router's reports put the last overflowing edges in three kinds of
+place, and moved among them from one placement to the next.
+
+Strap columns in the crossbar. Every TopMetal1 strap joined each rail it
+crossed with a stack of six-cut vias, 2.34 um wide on Metal2 to Metal5, so
+every gcell column under a strap lost eight of its 19 vertical tracks. The
+straps stand every 50.4 um, and in the crossbar, the block's most
+wire-bound area, those columns overflowed first::
+
+   comment: capacity:11 usage:13 congestion:2
+   bbox = (878.4000, 424.8000) - (885.6000, 432.0000) on Layer -
+
+The lower bank channels' mouths. A0's site is the gcell column that holds
+the east edge of the X column (410.4 to 417.6 um), where only 0.96 um lies
+beside the banks. At the corner of bank 1 it has four tracks, and the pins
+of the bank's last bit and the channel's nets that turn north both cross
+it::
+
+   srcs: net:net2830 net:net447 net:net466 net:tieoff_low_46 net:u_xmem.pin_wdata_q\[1\]\[31\]
+   comment: capacity:4 usage:5 congestion:1
+   bbox = (410.4000, 648.0000) - (417.6000, 655.2000) on Layer -
+
+East of it the strap at 428.4 um stood 1.8 um outside the bank's halo, so
+it had a via stack on every row rail where those nets turn north. On the Y
+side the nearest strap lies inside the halo, which has no rows.
+
+The route stage's repair. On global-route wires the route stage's
+``repair_design`` buffered 350 to 600 nets that met every limit on
+placement estimates. The incremental update gave their new nets three
+passes, which left one to four tracks in the crossbar.
+
+A fourth, smaller loss came from the region adjustments that cut Metal2
+outside the canyons. Their rectangles met on coordinates inside gcells, and
+the router cuts every gcell that a region touches, so the gcell rows on the
+seams (such as 727.2 to 734.4 um across the core) were cut twice.
+
+Fix
+---
+
+Each change below went into the next run, in this order.
+
+#. The rail via stacks under the straps take two cuts, 0.7 um wide
+   (``add_pdn_connect -max_columns``). One cut gave the same capacity.
+#. Lanes without rows run beside both bank columns from the top of the
+   lowest bank up to the canyon's mouth. Each takes the gcell column of the
+   bank's edge and reaches to the first gcell edge past the nearest strap,
+   410.4 to 432.0 um on the X side. Metal2 is opened there as in the
+   canyons, since no cell needs it for pin access.
+#. The Metal2 regions are snapped to whole gcells and tiled so that no
+   gcell is cut twice.
+#. The clock tree stage runs a global route and repairs design rules on its
+   wires, with the route stage's margins, after setup repair. The route
+   stage's repairs then add 2 to 25 buffers.
+#. The rail vias leave the straps over the crossbar (600 to 1000 um by 280
+   to 560 um). Those rails are fed from the straps at the edges of the area.
+   A larger area (600 to 1150 by 250 to 700 um) also cleared the crossbar,
+   but OpenROAD's own drop analysis of the placed design, at its default
+   activity, rose from 0.91% (VDD) and 0.99% (VSS) to 1.88% and 2.40%,
+   which leaves too little of the 3% budget. The area kept reads 1.16% and
+   1.55%.
+
+The straps, the supply pins and their feed points are unchanged, and
+``make pins-check`` passes on B0's LEF.
+
+Results
+-------
+
+Overflow in tracks at placement, at the route stage's first global route
+and after its repairs, for the flow's seed and three others. The runs up to
+the last fix are on B0's RTL at commit 89af1c1 with the tie split and A2's
+pins. The seeds draw new placements whenever the floorplan or netlist
+changes, so the rows compare in how often and where overflow is left, not
+seed by seed. Between the fourth and fifth rows the spare clock gates were
+rewired, which moved every placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - placement, seeds 1 to 4
+     - route stage, first
+     - route stage, after repair
+     - where
+   * - release 1.5's flow on B0's RTL, A2's pins not yet kept
+     - 1
+     - 1
+     - 4
+     - IMEM0's west edge, crossbar
+   * - tie split and A2's pins
+     - 1, 1, 0, 0
+     - 0, 2, 3, 1
+     - 4, 5, 13, 6
+     - strap columns in the crossbar, X channel mouth in three seeds
+   * - and two-cut rail vias
+     - 0, 0, 0, 1
+     - 0, 0, 1, 1
+     - 0, 2, 3, 2
+     - crossbar, X channel mouth in two seeds
+   * - and lanes, gcell-aligned regions
+     - not run, 0, 0, 0
+     - 0, 1, 1, 1
+     - 2, 1, 1, 0
+     - crossbar, X channel mouth in one seed
+   * - and repair on global-route wires in the tree stage
+     - 0, 0, 0, 0
+     - 0, 1, 2, 0
+     - 0, 0, 2, 0
+     - crossbar
+   * - and no rail vias over the crossbar
+     - 0, 0, 0, 1
+     - 0, 1, 0, 0
+     - 0, 1, 0, 0
+     - X channel mouth in two seeds
+   * - the same flow on the RTL of 1eb66f8
+     - 0, 0, 0, 0
+     - 0, 0, 0, 2
+     - 0, 0, 0, 2
+     - seed 4: IMEM0 channel's west end, IMEM1's west edge
+
+The routing resources of Metal2 and Metal4 grew from 139,140 and 340,555
+tracks to 145,929 and 353,927. Detailed routing ended with no violation in
+every run.
+
+Before and after, with the flow's seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - before (89af1c1, release 1.5's flow)
+     - after (1eb66f8)
+   * - overflow at placement
+     - 1
+     - 0
+   * - overflow at the route stage, first and after repair
+     - 1, 4
+     - 0, 0
+   * - router violations after detailed routing
+     - 0
+     - 0
+   * - setup WNS on global-route wires, placement and route stage
+     - +1.032, +0.582 ns
+     - +0.943, +0.987 ns
+   * - hold WNS at the route stage
+     - +0.100 ns
+     - +0.100 ns
+   * - utilization before spare cells
+     - not measured
+     - 47.4%
+
+Sign-off's slack and electrical checks pass on the final layout, on
+extracted wires: setup +0.955 ns in ``func`` and +0.413 ns in ``func122`` at
+the slow corner, and hold +0.079 ns at the fast corner. On the RTL of
+89af1c1 the same checks gave +0.760, +0.218 and +0.077 ns.
+
+What remains
+------------
+
+One placement in four still leaves two tracks at the route stage, now at
+the partial gcell columns beside the IMEM stack and in the IMEM0 channel.
+The router reports them as edges with free tracks beside them (GRT-9010),
+and detailed routing closes them. The flow's own seed routes without
+overflow on the RTL of commits 89af1c1 and 1eb66f8, but a change of the RTL
+can move the result to another placement of that spread. Sign-off's drop
+check was not run on the new grid, and its figures rest on OpenROAD's
+estimate above. The X channel mouth's corner gcell still reaches its four
+tracks in some placements without going over.
