@@ -45,8 +45,10 @@ set_dont_use {
 # it behind exu_clock_gate, and no clock gate is inferred.
 unset_dont_use sg13g2_slgcp_1
 
-# Tie constants
-set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+# Tie constants with a tie cell for each port, and no buffer in front of a
+# port, so that no buffer is fed by a tie cell alone
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
+set_port_buffer -none
 
 # Keep registers by name and polarity
 set_register_policy keep
