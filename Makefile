@@ -47,12 +47,12 @@ clean-synth:
 
 # Floorplan, pins, grid and scan flops
 $(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl \
-  flow/canyons.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+  flow/canyons.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tests/cases/a2_pins.txt
 	mkdir -p $(FLOW_DIR)
 	$(FLOW_ENV) $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
 
 # Global placement, spare cells and scan chains
-$(FLOW_DIR)/3_1_gplace.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/gplace.tcl flow/pins.tcl \
+$(FLOW_DIR)/3_1_gplace.odb: $(FLOW_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/gplace.tcl flow/ties.tcl \
   flow/spares.tcl flow/scan_stitch.tcl
 	$(FLOW_ENV) $(PNR_RUN) flow/gplace.tcl 2>&1 | tee $(FLOW_DIR)/gplace.log
 
@@ -125,7 +125,8 @@ ci:
 .PHONY: ci ci-signoff ci-equiv ci-early
 
 # Clock trees, and setup and hold repair at both corners
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl \
+  flow/adjustments.tcl flow/canyons.tcl
 	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
 
 # Global and detailed route
@@ -222,7 +223,8 @@ scan-check: $(CHECK_NETLIST) checks/scan_shift.py checks/scan_shift_tb.sv $(CLOC
 	  --jobs $(CHECK_THREADS) 2>&1 | tee $(CHECKS_DIR)/scan/check.log
 
 OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival skew-window \
-  skew-window-bad-sync skew-window-bad-enable status-reset status-reset-bad-sync imem-reads imem-reads-bad
+  skew-window-bad-sync skew-window-bad-enable status-reset status-reset-bad-sync imem-reads imem-reads-bad \
+  tieoffs pins-check
 
 own-checks:
 	@passed=0; failed=0; \
@@ -303,4 +305,5 @@ include checks/own_tests.mk
 include gls/gls.mk
 include gls/reset_window.mk
 include flow/tieoffs.mk
+include flow/b0.mk
 include checks/bench_matrix.mk
