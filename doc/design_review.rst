@@ -19,7 +19,11 @@ with small simulations of single cells, added cases R7-1 to R7-6. A reading
 of the requirements, the plan, the bench, the A2 patches, the ring's RTL and
 the interface, with zero-delay runs of ``branch`` in a scratch copy and a
 count of the buffers behind tie cells in the netlists of a clean build,
-added cases R8-1 to R8-5. Each row
+added cases R8-1 to R8-5. A reading of the requirements, the plan, the
+released RTL and A2's patches, the interface, the locked bench and the kit's
+SRAM model and Liberty, with the power instances of A0's workload run in
+release 1.5 and zero-delay runs of the bench on scratch copies of A2's RTL
+with one revision B0 change each, added cases R9-1 to R9-6. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row is closed only when that test or run exists and passes.
 
@@ -363,3 +367,40 @@ covers it. A row is closed only when that test or run exists and passes.
      - ``make tieoffs`` counts them in every saved stage of each revision and names the commands of the stage that adds each group. Synthesis has 2 tie cells and 8 buffers that drive the ``scan_out`` ports, not flop pins
      - ``make tieoffs`` (``runs/tieoffs.rst``)
      - closed
+   * - R9-1
+     - Asserting the link resets synchronously and holding ``status_hold_q`` in reset fails the ``a2_status`` cases of ``reset_ring`` (18 checks at 8.68 ns, 13 at 8.138 ns: a core reset 1 ns after the edge that sets the strobe gives 0x1 for 0x230f7), and with ``core_clk`` stopped a ring reset no longer reaches the core end, which then runs the old control word again
+     - serious
+     - A2's reset structure stays. ``ring_status_q`` is clocked through a clock gate that the strobe enables, so one latch decides for the whole word, and ``status_hold_q`` loads only while the core link reset is released
+     - the bench; ``make skew-window``; ``make status-reset`` (core and ring resets at speed, with ``core_clk`` stopped and slow, R9-1's case among them) and its bad input ``make status-reset-bad-sync``; the sweep with delays (``make b0-status-sweep``, and ``make a2-status-sweep`` as the bad input)
+     - see the sweep's record
+   * - R9-2
+     - Reading IMEM only on an address change or a write takes a stale bundle after an AXI read while halted (run to bundle 120, read 106, run at 120), which the bench does not see
+     - serious
+     - IMEM is read on the first fetch after every start and whenever the fetch address differs from the previous one
+     - ``make imem-reads`` (one-bundle loops of 1, 2, 5 and 100 passes, a straight line, R9-2's sequence and a write while halted) and ``make imem-reads-bad`` on R9-2's fault
+     - closed
+   * - R9-3
+     - Gating B(s,1) on the slot's result fails 7 of the 12 bench entries (``test=latency`` reads 0x2000 for 0x3000)
+     - serious
+     - each new gate's enable is the cycle in which its registers load. B(s,1) opens in the cycle after a result. The write flags stay ungated
+     - the bench. ``make equiv-a2`` proves every new gate against A2's RTL except three whose agreement holds only in reachable states (B(s,1), the IMEM pin registers and the X and Y pin registers), which the checker does not take and which are named among its left-out differences
+     - open for the three, listed
+   * - R9-4
+     - The TopMetal1 straps are the supply pins and the feed points sit on them, so the overflow fix must leave them
+     - moderate
+     - the fix works on the channel, its rows, the via stacks at its mouth and the capture registers' placement
+     - ``make pins-check`` and the global-route reports in the B0 record
+     - see the B0 record
+   * - R9-5
+     - Every spare cluster holds a tied inverter by design, and one tie cell per load would take about 35,600 um2
+     - moderate
+     - tie nets are split into one tie cell for each group of at most eight nearby loads before any repair, and ``make tieoffs`` leaves the spare clusters out
+     - ``make tieoffs``
+     - see the B0 record
+   * - R9-6
+     - The worst ``func122`` path starts at an ungated decode flop with 0.088 ns of common-path credit, which a gate at the decode group's root would reduce
+     - moderate
+     - the decode group stays on the free clock
+     - sign-off's timing of B0
+     - see the B0 record
+

@@ -9,7 +9,8 @@ floorplan in the implementation plan.
 Revisions
 ---------
 
-The block is handed off in three revisions. Revision A0 is the base design.
+Revisions A0, A1 and A2 are handed off from release 1.5 and revision B0
+from release 2.0. Revision A0 is the base design.
 Revision A1 is a metal-only respin of A0, in which spare
 cells that A0 already placed are wired into the logic, and revision A2 is a
 metal-only respin of A1 in the same way. All three revisions have
@@ -71,6 +72,37 @@ change. After a ring reset, a capture as the first command allowed by the
 ring's rules reads 0 in A2; capture one cycle later to see the first word.
 The Revision A2 section of the Aalborg-EXU interface gives the handshake and
 its resets in full.
+
+Revision B0
+~~~~~~~~~~~
+
+Revision B0 is a full-layer revision with A2's function. Its pins, outline,
+macro sizes, keep-out and supply straps are A2's (``make pins-check``
+compares its abstract with A2's pin by pin), so it takes A2's place on the
+chip with new views and no change at the boundary. Cell placement, clock
+trees and timing are new, so every view of B0 replaces A2's: GDS, LEF,
+Liberty at each corner, netlist, SPEF, SDC and SDF.
+
+Two things change in behaviour, neither visible to software:
+
+- A core reset at any time leaves the ring's status word either the last
+  word loaded or the word in flight, whole. A2 could leave a mixed or
+  unknown word for a reset 0.85 to 4.5 ns before a ``ring_clk`` edge.
+  Asserting ``core_rst_n`` at least 4.5 ns before a ``ring_clk`` edge still
+  keeps the last word, as in A2.
+- IMEM is read only on the first fetch after a start and when the fetch
+  address moves, so a one-bundle loop reads it once.
+
+B0 also gates more register groups, splits its tie nets and clears the last
+global-route overflow. Its workload power is given in the README's target
+table, and the run record of revision B0 gives it by group. The ring's
+status figures of the table above are A2's.
+
+The spare flops of each clock sit behind a clock gate of their own
+(``spare_gate_N_clock_gate``, ``sg13g2_slgcp_1``) whose ``GATE`` takes ``scan_en`` and
+whose ``SCE`` is tied low, so that the spare flops shift with the chains and
+hold still in functional use. A metal-only change opens them by moving
+``SCE`` onto a nearby spare cluster's tie-high net.
 
 Placement and pins
 ------------------
