@@ -251,9 +251,13 @@ def classify(row):
 
     reloads = [row[f"reload{index}"] for index in range(1, 7) if f"reload{index}" in row]
     if unknown(result):
-        # Name the case where the holding word itself went unknown before the
-        # edge, which the ring then loaded as it stood
-        source = " from status_hold_q" if result == row["flight_edge"] else ""
+        # Name the case where the holding word itself went unknown at the
+        # edge, and the ring loaded the word in flight with those bits
+        lost = {index for index, bit in enumerate(result) if bit in "xz"}
+        held_lost = {index for word in (row["flight_edge"], row["flight_after"])
+                     for index, bit in enumerate(word) if bit in "xz"}
+        whole = all(bit == flight[index] for index, bit in enumerate(result) if index not in lost)
+        source = " from status_hold_q" if lost <= held_lost and whole else ""
         return f"unknown{source} ({sum(bit in 'xz' for bit in result)} bits)", ""
     if result == held:
         return "held", ""

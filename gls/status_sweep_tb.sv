@@ -289,6 +289,7 @@ module exu_status_sweep_tb;
     logic [WORD-1:0] flight_late;
     logic [WORD-1:0] held_late;
     logic [WORD-1:0] flight_edge;
+    logic [WORD-1:0] flight_after;
     logic [WORD-1:0] result;
     logic [WORD-1:0] clocks_seen;
     bit              strobe_set;
@@ -387,6 +388,7 @@ module exu_status_sweep_tb;
           end
           #(ring_edge + RING_PERIOD / 2 - $realtime);
           result = probe_status;
+          flight_after = probe_hold;
           strobe_set = strobe_rose;
           clocks_seen = clocked;
           watching = 1'b0;
@@ -396,7 +398,8 @@ module exu_status_sweep_tb;
       line = $sformatf("STATUS-SWEEP point=%0d lead_ps=%0d phase_ps=%0d ring_edge=%0d fall=%0d", points, lead_ps,
                        phase_ps, in_ps(ring_edge), in_ps(fall));
       line = {line, $sformatf(" strobe=%b flight=%b held=%b", strobe_set, flight, held)};
-      line = {line, $sformatf(" flight_late=%b held_late=%b flight_edge=%b", flight_late, held_late, flight_edge)};
+      line = {line, $sformatf(" flight_late=%b held_late=%b flight_edge=%b flight_after=%b", flight_late, held_late,
+                              flight_edge, flight_after)};
       line = {line, $sformatf(" result=%b clocked=%b", result, clocks_seen)};
       for (int index = 0; index < RELOADS; index++) begin
         line = {line, $sformatf(" core%0d=%0d reload%0d=%b", index + 1, in_ps(reload_time[index]) - in_ps(ring_edge),
