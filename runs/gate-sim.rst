@@ -779,15 +779,16 @@ threads.
 SDF views of B0
 ~~~~~~~~~~~~~~~
 
-B0's worst ``func122`` setup path at slow starts at an input port
-(``s_axi_awlen[2]`` to ``u_axi.target_q[2]``, 0.320 ns with sign-off's
-margins), and the SDF stage of the flow reports the worst path with
-``get_pins``, which finds no pin of that name, so the stage stops with
+On B0's layout of 00:23 the worst ``func122`` setup path at slow starts at
+an input port (``s_axi_awlen[2]`` to ``u_axi.target_q[2]``, 0.320 ns with
+sign-off's margins), and the SDF stage of the flow reports the worst path
+with ``get_pins``, which finds no pin of that name, so the stage stops with
 "STA-0511 report_checks command failed". The runs below used a copy of the
 stage that looks the start and end up among the ports as well
 (``SDF_SCRIPT`` names it). Until the flow's stage takes the same change,
-``make gls`` fails at its SDF views. With that copy, the SDF comparison
-passes at both corners with every stage equal to the report's 0.1 ps:
+``make gls`` fails at its SDF views whenever the worst path starts at a
+port. With that copy, the SDF comparison passes at both corners with every
+stage equal to the report's 0.1 ps (layout of 00:23):
 
 .. list-table::
    :header-rows: 1
@@ -802,8 +803,9 @@ passes at both corners with every stage equal to the report's 0.1 ps:
      - 40
      - 0.1828 / 0.1828 ns
 
-The drive and read point is 6.05 ns at slow and 4.99 ns at fast, inside
-every port window.
+The drive and read point is 6.05 ns at slow and 4.99 ns at fast on that
+layout, and 5.73 and 4.89 ns on the layout of 01:17, inside every port
+window.
 
 Status word at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -811,7 +813,7 @@ Status word at a core reset
 B0 clocks ``ring_status_q`` and ``ring_status_spare_q`` through one clock
 gate (``u_ring.u_status_gate``, ``sg13g2_slgcp_1``) whose enable is
 ``status_strobe_q``, and ``status_hold_q`` stops loading while the core
-link reset is asserted. ``make b0-status-sweep`` shows that a core reset
+link reset is asserted. ``make b0-status-sweep`` checks that a core reset
 at any lead leaves the last word or the word in flight, whole.
 
 ``gls/status_sweep.py`` runs ``gls/status_sweep_tb.sv`` on the final
@@ -847,20 +849,34 @@ it (2.598 to 3.968 ns at slow, 0.992 to 1.546 ns at fast).
      - word in flight loaded up to
      - last word kept from
      - violations at the status gate
-   * - B0 slow
+   * - B0 slow, layout of 00:23
      - 12,800
      - 0
      - 0
      - 2.250 ns
      - 2.300 ns
      - 16, setup of ``GATE``, all at 2.300 ns, last word kept
-   * - B0 fast
+   * - B0 fast, layout of 00:23
      - 12,800
      - 0
      - 0
      - 0.850 ns
      - 0.900 ns
      - 16, setup of ``GATE``, all at 0.900 ns, last word kept
+   * - B0 slow, layout of 01:17
+     - 12,800
+     - 0
+     - 2
+     - 1.750 ns
+     - 1.800 ns
+     - 16, setup of ``GATE``, all at 1.800 ns, last word kept
+   * - B0 fast, layout of 01:17
+     - 12,800
+     - 0
+     - 0
+     - 0.650 ns
+     - 0.700 ns
+     - 16, setup of ``GATE``, all at 0.700 ns, last word kept
    * - A2 slow
      - 12,800
      - 0
@@ -877,12 +893,11 @@ it (2.598 to 3.968 ns at slow, 0.992 to 1.546 ns at fast).
      - no gate
 
 In B0 the decision lies at one lead for all 16 phases, and at every point
-the 19 status flops were all clocked or none was (1,056 and 608 points with
-the word in flight). A2 mixes the two words or leaves unknown bits from
+the 19 status flops were all clocked or none was. A2 mixes the two words or leaves unknown bits from
 2.70 to 3.60 ns at slow and 1.05 to 1.30 ns at fast. That is wider than
 release 1.5's band of 3.25 to 3.65 ns, because that sweep held the halted
-core's word, which differs from the word in flight in other bits. The sweep
-reports
+core's word, which differs from the word in flight in other bits. On the
+layout of 00:23 the sweeps report
 
 ::
 
@@ -890,6 +905,22 @@ reports
   STATUS-SWEEP PASS (B0 fast: 12800 points, 0 bad, 0 void)
   STATUS-SWEEP BAND SHOWN (A2 slow: 304 bad points at leads 2700 to 3600 ps inside the band 2598 to 3968 ps, 4 outside it, 0 void)
   STATUS-SWEEP BAND SHOWN (A2 fast: 96 bad points at leads 1050 to 1300 ps inside the band 992 to 1546 ps, 1 outside it, 0 void)
+
+The two bad points of B0 on the layout of 01:17 (leads 1.45 and 1.50 ns at
+the phase of 1.526 ns) load the word in flight with bit 8 unknown, which
+``status_hold_q[8]`` took at the ``core_clk`` edge 0.3 ns before the ring
+edge. That edge's violation is the setup of the scan data pin (its limit,
+0.356 ns, is the SDF's ``SCD`` setup, not ``D``'s): on that layout the scan
+chain puts ``u_core_link_reset``'s ``stage[1]`` in front of
+``status_hold_q[8]`` and ``reset_q`` in front of ``status_hold_q[4]``, so the
+link reset's clear moves their scan data inside the window of a core edge.
+The kit's flop model checks ``SCD`` while ``scan_en`` is 0 and turns the flop
+unknown, which the chip's flop does not, and ``D`` did not move. This is the
+model limit that release 1.5 listed as ``gls_scan_data_model``. The sweep
+fails on it and stays failing until the open items name it for B0 or the
+stitching keeps flops that the link reset clears away from the scan data
+pins of ``status_hold_q``. The sweep table labels such points "unknown from
+status_hold_q".
 
 A2's five bad points outside the band (2.00 to 2.05 and 2.50 to 2.55 ns at
 slow, 0.95 ns at fast) load two unknown flag bits that ``status_hold_q``
@@ -901,8 +932,8 @@ slow: 168 void points, more than 10%; 21 leads void at every phase, first
 0 ps)"), and ``make b0-status-sweep-late-clear`` makes the wire into the
 strobe's clear 4 ns later in a copy of the fast SDF, so that the word in
 flight loads up to 4.85 ns ("STATUS-SWEEP FAIL (B0 fast: 64 bad points)").
-Both corners of B0 took 418 s with eight runs of one thread at a time, and
-A2 369 s.
+Both corners of B0 took 340 to 418 s with eight runs of one thread at a
+time, and A2 about 360 s.
 
 The status clock gate's timing check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -934,46 +965,67 @@ such failures).
 Runs on B0
 ~~~~~~~~~~
 
-``make gls`` ran with ``SDF_SCRIPT`` naming the corrected copy of the SDF
-stage and ``FLOW_DIR`` naming a folder that held a copy of B0's layout of
-26 December, 00:23 (``final.def`` 95516966b355aae0, ``final.v``
-cf67974e05d0b2f7 by SHA-256), written before the layout's own extraction.
-It took 31 minutes and ended "21 passed, 0 failed":
+B0's layout was being rebuilt while these runs went on, so ``make gls`` ran
+twice, each time on the copy that ``make gls-layout`` took, with
+``SDF_SCRIPT`` naming the corrected copy of the SDF stage. The first run
+read a copy of the layout of 00:23 (``final.def`` 95516966b355aae0,
+``final.v`` cf67974e05d0b2f7 by SHA-256), written before the layout's own
+extraction, through ``FLOW_DIR`` naming a folder that held it. The second
+read the layout of 01:17 (``bd2a9aef5b5476ff``, ``35944caf63d5a092``):
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - result
+     - layout of 00:23
+     - layout of 01:17
    * - SDF comparison, slow and fast
-     - pass, 8 s
-   * - bench at slow, 12 entries, point 6.05 ns
-     - pass, 142 s
-   * - bench at fast, 12 entries, point 4.99 ns
-     - pass, 129 s
+     - pass
+     - pass
+   * - bench at slow and at fast, 12 entries each
+     - pass, 142 s and 129 s
+     - pass, 108 s and 99 s
    * - crossing entries at four more seeds, slow and fast (25 runs each)
-     - pass, 246 s and 235 s, ``reset_core`` at seed 209 included
-   * - scan shift, 8 chains (647 647 647 646 647 647 646 99 flops), slow and fast
-     - pass, 0 violations
+     - pass, ``reset_core`` at seed 209 included
+     - pass
+   * - scan shift, 8 chains, slow and fast
+     - pass, 0 violations (647 647 647 646 647 647 646 99 flops)
+     - fail, chain 5 (648 flops) never shows its pattern at either corner
    * - four-state reset check, slow, 8.68 ns
      - pass, 4,843 checks
+     - pass
    * - status sweep, B0, slow and fast
      - pass, 25,600 points, 0 bad, 0 void
+     - fail at slow, 2 bad points (above); pass at fast
    * - status sweep, A2, slow and fast
      - band shown, 400 bad points inside it
+     - the same
    * - crossing table
      - pass, 616 rows from 64 runs
+     - pass
    * - nine bad inputs
      - each failed with its own message
+     - each failed with its own message
+   * - ``make gls``
+     - "21 passed, 0 failed", 31 minutes
+     - "18 passed, 3 failed", 30 minutes
 
-The bad setup path is now IMEM1's ``A_DOUT[19]`` to
+In the second run the shift through chain 5 fails with 2,030 setup
+violations at slow, most of them at ``u_ring.ctrl_start_q[2]`` to ``[7]``
+and ``ctrl_spare_q[0]`` and ``[3]``, short by up to 81 ps at every shift
+edge, with the scan data launched by the same edge from ``core_clk`` flops
+such as ``g_mac[1].u_slot.e2_valid`` and ``u_ring.ctrl_valid_q``. The data
+thus arrives before the capturing clock, which points to the shift-mode
+hold of that layout's stitching, and the layout's own timing in ``shift``
+has to show it. The first run's chains passed at both corners.
+
+On the first layout the bad setup path is IMEM1's ``A_DOUT[19]`` to
 ``u_fetch.bundle_q[83]``, 6.7863 ns, and the bench fails at 6.748 ns with
 79 violations; the bad hold flop is ``spare_mac1_5_flop_6`` (chain 6,
-position 90). The 323 judged runs, sweeps included, reported 5,210
-violations on 38 flop and check pairs, each allowed by a rule, and the
-list of misses is empty for B0. The layout was being rebuilt while these
-runs went on, so they have to be repeated on B0's final layout with ``make
-gls`` once its SDF stage reports a path that starts at a port.
+position 90). The first run's 323 judged runs, sweeps included, reported
+5,210 violations on 38 flop and check pairs, and the second run's 321
+reported 6,173 on 46, each allowed by a rule. The list of misses is empty
+for B0. Both runs have to be repeated on B0's final layout.
 
 What the simulation does not cover
 ----------------------------------
