@@ -92,7 +92,9 @@ set_clock_uncertainty 0 [all_clocks]
 set report [open $sdf_dir/${design}_${corner}_path.rpt w]
 puts $report "worst $check path of func122 at $corner: $start -> $end, slack [format %.4f $margined_slack] ns with derate and uncertainty"
 close $report
-report_checks -from [get_pins $start] -to [get_pins $end] -path_delay $check -format full_clock_expanded \
+set from [concat [get_pins -quiet $start] [get_ports -quiet $start]]
+set to [concat [get_pins -quiet $end] [get_ports -quiet $end]]
+report_checks -from $from -to $to -path_delay $check -format full_clock_expanded \
   -fields {input_pins slew cap} -digits 4 >> $sdf_dir/${design}_${corner}_path.rpt
 
 # Report the port windows without margins
