@@ -73,6 +73,7 @@ module exu_ring (
   logic [STATUS_BITS-1:0]  status_hold_q;
   logic                    status_req_q;
   logic                    status_load;
+  logic                    status_hold_clk;
   logic                    status_ack_sync;
   logic                    status_req_sync;
   logic                    status_taken_q;
@@ -230,15 +231,21 @@ module exu_ring (
 
   // Freeze the word in flight from the moment the core link reset asserts, so
   // that the ring can only ever load it as it was sent. The synchronizer's
-  // flop gates the load and falls ahead of the compare, whose inputs clear one
-  // flop later on the same net.
+  // flop closes the holding register's clock gate ahead of the compare, whose
+  // inputs clear one flop later on the same net. The gate's latch, not a data
+  // pin, takes the reset's fall, so the holding register loads whole or not.
   assign status_load = status_ack_sync == status_req_q && core_link_reset_n;
 
-  always_ff @(posedge core_clk) begin
-    if (status_load) begin
-      status_hold_spare_q <= status_spare;
-      status_hold_q       <= {status_run_pending, status_out_full, status_pc, status_in_empty, status_wport, status_collide, status_halted};
-    end
+  exu_clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_hold_clk)
+  );
+
+  always_ff @(posedge status_hold_clk) begin
+    status_hold_spare_q <= status_spare;
+    status_hold_q       <= {status_run_pending, status_out_full, status_pc, status_in_empty, status_wport, status_collide, status_halted};
   end
 
   // Receive status in the ring domain
