@@ -91,7 +91,7 @@ set scan_map {
 }
 set scan_enable_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set scan_enable_fanout 8
-set sync_first_stage_patterns {*_sync.meta$* *_sync.meta??[0-9]* *.g_sync_assert.sample??0??*}
+set sync_first_stage_patterns {*_sync.meta$* *_sync.meta??[0-9]* *.g_sync_assert.sample??0??* *.g_async_assert.stage??0??*}
 
 # Tie-offs
 # A tie cell serves at most eight constant pins, the kit's fanout limit,
