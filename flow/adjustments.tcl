@@ -72,3 +72,32 @@ foreach {layer adjustment} $layer_adjustments {
   }
 }
 puts [format "adjustments: Metal2 open in %d areas, cut in %d regions" [llength $open_gcells] [llength $outside]]
+
+# Keep the partial gcell column beside each bank column off the vertical
+# layers above the lower bank pair's upper pin row, and off Metal4 from the
+# gcell below that row. That column holds the macro's edge and keeps about
+# four tracks, which the upper bank's last pins need on Metal2, and the
+# channel's nets that turn north had crowded in beside them. They now turn
+# north one gcell further out, in the lane.
+set edge_rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match {u_[xy]mem.*} [$inst getName]]} {
+    lappend edge_rows [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  }
+}
+set pin_rows [lsort -real -unique $edge_rows]
+lassign [lane_boxes] west_lane east_lane
+foreach lane [list $west_lane $east_lane] side {west east} {
+  lassign $lane low_x low_y high_x high_y
+  set upper_bank [lindex [lmap row $pin_rows {expr {$row > $low_y ? $row : [continue]}}] 0]
+  set column_low [expr {$side eq "west" ? $low_x : $high_x - $gcell_size}]
+  set column_high [expr {$side eq "west" ? $low_x + $gcell_size : $high_x}]
+  set pin_row [expr {floor($upper_bank / $gcell_size) * $gcell_size}]
+  foreach layer {Metal2 Metal4} reserved_low [list [expr {$pin_row + $gcell_size}] [expr {$pin_row - $gcell_size}]] {
+    set_global_routing_region_adjustment [list $column_low $reserved_low [expr {$column_high - $short}] [expr {$high_y - $short}]] \
+      -layer $layer -adjustment 0.99
+    puts [format "adjustments: %s bank column's edge column %.2f to %.2f um kept off %s from %.2f to %.2f um" \
+      $side $column_low $column_high $layer $reserved_low $high_y]
+  }
+}
+

@@ -37,7 +37,7 @@ proc canyon_boxes {} {
 # gcell that holds the column's inner edge and reaches to the first gcell
 # edge past the TopMetal1 strap that stands nearest the column.
 proc lane_boxes {} {
-  global strap_top_pitch strap_top_width gcell_size
+  global strap_top_pitch strap_top_width gcell_size lane_extra_gcells
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set x_edge 0
@@ -65,7 +65,7 @@ proc lane_boxes {} {
   set high [lindex [canyon_boxes] 0 1]
   list \
     [list [expr {floor($x_edge / $gcell_size) * $gcell_size}] $low \
-      [expr {ceil(($x_strap + $strap_top_width / 2) / $gcell_size) * $gcell_size}] $high] \
-    [list [expr {floor(($y_strap - $strap_top_width / 2) / $gcell_size) * $gcell_size}] $low \
+      [expr {(ceil(($x_strap + $strap_top_width / 2) / $gcell_size) + $lane_extra_gcells) * $gcell_size}] $high] \
+    [list [expr {(floor(($y_strap - $strap_top_width / 2) / $gcell_size) - $lane_extra_gcells) * $gcell_size}] $low \
       [expr {ceil($y_edge / $gcell_size) * $gcell_size}] $high]
 }

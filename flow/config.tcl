@@ -76,6 +76,11 @@ set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.05 Metal5 0.15}
 set canyon_adjustments {Metal2 0.05}
 set gcell_size 7.2
 
+# Widen each lane beside a bank column by one gcell column past its strap.
+# The X column's inner edge leaves a partial gcell with four tracks beside
+# bank 1, where the lower channel's nets that turn north crowded five.
+set lane_extra_gcells 1
+
 # Placement
 set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
