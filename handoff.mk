@@ -15,6 +15,15 @@ HANDOFF_OPTIONS := $(if $(HANDOFF_UNSIGNED),--unsigned)
 HANDOFF_SDF := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(BUILD)/gls/b0/sdf/exu_$(corner).sdf \
   $(BUILD)/gls/b0/sdf/exu_$(corner)_sim.sdf) gls/exempt.txt
 
+# Spare-cell map of the layout in FLOW_DIR, with its page and picture
+# The layout is read as it stands and is not a prerequisite, so that a stale
+# layout is never rebuilt from here.
+spare-map: flow/spare_map.py
+	python3 flow/spare_map.py --flow-dir $(FLOW_DIR) --revision B0 \
+	  --csv $(SPARE_MAP) --rst doc/spare_cells.rst --png doc/spare_cells.png
+
+.PHONY: spare-map
+
 # Hand-off folder
 # The folder is filled in a staging folder and moved into place only when
 # every input is present and every step has passed. The layout, views and
