@@ -371,8 +371,8 @@ covers it. A row is closed only when that test or run exists and passes.
      - Asserting the link resets synchronously and holding ``status_hold_q`` in reset fails the ``a2_status`` cases of ``reset_ring`` (18 checks at 8.68 ns, 13 at 8.138 ns: a core reset 1 ns after the edge that sets the strobe gives 0x1 for 0x230f7), and with ``core_clk`` stopped a ring reset no longer reaches the core end, which then runs the old control word again
      - serious
      - A2's reset structure stays. ``ring_status_q`` is clocked through a clock gate that the strobe enables, so one latch decides for the whole word, and ``status_hold_q`` loads only while the core link reset is released
-     - the bench; ``make skew-window``; ``make status-reset`` (core and ring resets at speed, with ``core_clk`` stopped and slow, R9-1's case among them) and its bad input ``make status-reset-bad-sync``; the sweep with delays (``make b0-status-sweep``, and ``make a2-status-sweep`` as the bad input)
-     - see the sweep's record
+     - the bench; ``make skew-window``; ``make status-reset`` (core and ring resets at speed, with ``core_clk`` stopped and slow, R9-1's case among them) and its bad input ``make status-reset-bad-sync``; the sweep with delays, 12,800 points at each corner with no mixed, unknown or reset word (``make b0-status-sweep``), and ``make a2-status-sweep`` as the bad input (``runs/b0.rst``)
+     - closed
    * - R9-2
      - Reading IMEM only on an address change or a write takes a stale bundle after an AXI read while halted (run to bundle 120, read 106, run at 120), which the bench does not see
      - serious
@@ -389,18 +389,18 @@ covers it. A row is closed only when that test or run exists and passes.
      - The TopMetal1 straps are the supply pins and the feed points sit on them, so the overflow fix must leave them
      - moderate
      - the fix works on the channel, its rows, the via stacks at its mouth and the capture registers' placement
-     - ``make pins-check`` and the global-route reports in the B0 record
-     - see the B0 record
+     - ``make pins-check`` (271 pins and the outline equal to A2's) and the global-route reports of the record run, no overflow at the placement and routing stages (``runs/b0.rst``, ``runs/b0-overflow.rst``)
+     - closed
    * - R9-5
      - Every spare cluster holds a tied inverter by design, and one tie cell per load would take about 35,600 um2
      - moderate
      - tie nets are split into one tie cell for each group of at most eight nearby loads before any repair, and ``make tieoffs`` leaves the spare clusters out
-     - ``make tieoffs``
-     - see the B0 record
+     - ``make tieoffs``: no buffer or inverter behind a tie at any of 8 stages, 801 tie cells of 5,813 um2 (``runs/b0-tieoffs.rst``)
+     - closed
    * - R9-6
      - The worst ``func122`` path starts at an ungated decode flop with 0.088 ns of common-path credit, which a gate at the decode group's root would reduce
      - moderate
      - the decode group stays on the free clock
-     - sign-off's timing of B0
-     - see the B0 record
+     - sign-off's timing of B0: the worst ``func122`` path still starts at ``u_decode.slot_data``, +0.196 ns at slow (``runs/b0.rst``)
+     - closed
 

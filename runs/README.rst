@@ -296,6 +296,26 @@ the diagnosis and the fix that followed.
      - 0
      - 47.4%
      - ``b0-tieoffs.rst``, ``b0-overflow.rst``
+   * - revision B0 with the status gate on the holding register, routing stage
+     - RTL of 657d07a, flow before 463ead2
+     - detailed route
+     - +0.518 (route stage estimate)
+     - 0
+     - +0.100
+     - 0 at placement, 1 at the routing stage, at (410.4, 648.0)
+     - 0
+     - 
+     - ``b0.rst``
+   * - record run of B0 (``make signoff SIGNOFF_FLAGS=--record``)
+     - 3f7b9b9
+     - GDS, SIGNOFF FAIL on ``faults`` alone (fault patch stale), own checks 14 of 14
+     - +0.738, +0.196 (``func122``)
+     - 0
+     - +0.074
+     - 0 at placement and at the routing stage
+     - 0
+     - 47.3%
+     - ``b0.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.
