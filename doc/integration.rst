@@ -358,10 +358,12 @@ To annotate the block in a chip-level simulation:
    mask checks onto the write condition, and changes nothing else. The
    model's BIST clock path has no Liberty arc and keeps its default. That
    clock is tied low in every macro.
-4. Turn off the timing checks, not the delays, of the 14 flops in
-   ``exempt.txt``. They are the first stages of the synchronizers and the
-   flops of the reset synchronizers whose clear comes straight from a reset
-   port. Each can see its data or its clear change inside its window, which
+4. Turn off the timing checks, not the delays, of the cells in
+   ``exempt.txt`` (15 in revision B0, 14 in the A revisions). They are the
+   first stages of the synchronizers, the flops of the reset synchronizers
+   whose clear comes straight from a reset port and, in B0, the clock gate of
+   the ring's status word, whose latch decides at one edge whether the word
+   loads. Each can see its data or its clear change inside its window, which
    the next stage resolves. Holding each one's ``notifier`` at a constant
    serves.
 
@@ -376,8 +378,9 @@ released.
 Hand-off views
 --------------
 
-``make handoff`` fills ``build/handoff/A0``, ``build/handoff/A1`` and
-``build/handoff/A2``, one folder for each revision, with the files below. It
+``make handoff`` fills ``build/handoff/B0`` with the files below. Release
+1.5's checkout fills ``build/handoff/A0``, ``build/handoff/A1`` and
+``build/handoff/A2`` alike. It
 takes the layouts, views and sign-off reports as they were built and
 rebuilds none of them, so run ``make layout``, ``make a1-layout``,
 ``make a2-layout``, ``make a1-views``, ``make a2-views`` and the sign-off of
