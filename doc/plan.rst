@@ -381,7 +381,12 @@ changes:
 6. Routing. Global route ends with no overflow at the placement and routing
    stages, without the congestion allowance. The TopMetal1 straps are the
    supply pins and stay, so the fix works on the channel, its rows, the via
-   stacks at its mouth and the placement of the capture registers.
+   stacks at its mouth and the placement of the capture registers. The
+   straps' rail via stacks take two cuts, a lane without rows runs beside
+   each bank column from the lower channels to the canyons, and the partial
+   gcell column at each bank column's inner edge is kept for the banks' own
+   pins. The pins are placed on A2's shapes from a committed list, so that
+   no RTL change can move them.
 
 B0 meets every target above, and its workload power in ``func122`` at
 typical is at most 24.0 mW, against A2's 30.31 mW in release 1.5. The power
