@@ -316,6 +316,16 @@ the diagnosis and the fix that followed.
      - 0
      - 47.3%
      - ``b0.rst``
+   * - release 2.0, clean clone, B0, then the simulation with delays and the hand-off
+     - 6e1ded5
+     - GDS, SIGNOFF PASS with ``--release``, own checks 14 of 14, ``make gls`` 21 of 21
+     - +0.738, +0.196 (``func122``)
+     - 0
+     - +0.074
+     - 0 at placement and at the routing stage
+     - 0
+     - 47.3%
+     - ``b0.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

@@ -79,9 +79,8 @@ a2-status-sweep``, 16 phases of ``core_clk``, leads from -1.0 to 38.95 ns in
      - 0.700 ns
 
 At every B0 point the 19 status flops were all clocked or none was (896
-points at slow and 544 at fast with the word in flight). The A2 figures are
-those of the runs recorded in ``gate-sim.rst``. The B0 figures come from
-``make gls`` on the record run's layout. At the zero-delay level ``make
+points at slow and 544 at fast with the word in flight). All four rows come
+from ``make gls`` in the release 2.0 checkout. At the zero-delay level ``make
 status-reset`` (703 checks, with ``core_clk`` at speed, stopped, at 86.8 ns
 and at 26.04 ns) and ``make skew-window`` pass, and each fails on its bad
 input.
@@ -236,6 +235,34 @@ off Metal2 above the pin row and off Metal4 from the row below sent the
 channel's nets north one gcell further out, and both global routes ended
 with no overflow. The IR drop rose with the grid's two-cut via stacks under
 the straps, and stays under a tenth of the 3% budget.
+
+Release 2.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 6e1ded5
+with an empty build folder rebuilt the layout byte for byte (``final.def``
+e9b7403edf74dcce, ``final.gds`` 5829adc6e0f6306b) and ended::
+
+   PASS  drc          3 of 3 items passed, 1072 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 69 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+   own-checks: 14 passed, 0 failed
+   signoff: 3 passed, 0 failed
+
+``make gls`` in the same checkout ended::
+
+   gls:   STATUS-SWEEP PASS (B0 slow: 12800 points, 0 bad, 0 void)
+   gls:   STATUS-SWEEP PASS (B0 fast: 12800 points, 0 bad, 0 void)
+   gls:   STATUS-SWEEP BAND SHOWN (A2 slow: 304 bad points at leads 2700 to 3600 ps inside the band 2598 to 3968 ps, 4 outside it, 0 void)
+   gls:   STATUS-SWEEP BAND SHOWN (A2 fast: 96 bad points at leads 1050 to 1300 ps inside the band 992 to 1546 ps, 1 outside it, 0 void)
+   violations: 323 judged runs, 5837 violations reported and allowed on 37 flop and check pairs, 1 runs failed
+   gls: 21 passed, 0 failed, logs in build/gls/logs
+
+The one failed run is ``reset_core`` at seed 109 at slow, the listed
+``gls_scan_data_model``. The sweep figures in the table above are those of
+this run.
 
 Not checked
 -----------
