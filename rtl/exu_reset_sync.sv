@@ -1,7 +1,8 @@
 // Reset synchronizer
 
 module exu_reset_sync #(
-  parameter bit SYNC_ASSERT = 0
+  parameter bit SYNC_ASSERT   = 0,
+  parameter bit SAMPLE_ASSERT = 0
 ) (
   input  logic clk,
   input  logic rst_in_n,
@@ -36,15 +37,35 @@ module exu_reset_sync #(
 
     logic [1:0] stage;
 
-    // Assert at once, release on the third edge
+    // Hold an assertion from the moment it comes, even with the clock stopped,
+    // and release on the second edge
     always_ff @(posedge clk or negedge rst_in_n) begin
       if (!rst_in_n) begin
-        stage   <= '0;
-        reset_q <= 1'b0;
+        stage <= '0;
       end else begin
-        stage   <= {stage[0], 1'b1};
+        stage <= {stage[0], 1'b1};
+      end
+    end
+
+    if (SAMPLE_ASSERT) begin : g_sample
+
+      // Assert at the first edge that sees the held assertion, so that the
+      // output changes only just after an edge, and release on the third
+      always_ff @(posedge clk) begin
         reset_q <= stage[1];
       end
+
+    end else begin : g_clear
+
+      // Assert at once, release on the third edge
+      always_ff @(posedge clk or negedge rst_in_n) begin
+        if (!rst_in_n) begin
+          reset_q <= 1'b0;
+        end else begin
+          reset_q <= stage[1];
+        end
+      end
+
     end
 
     assign early_q = reset_q;

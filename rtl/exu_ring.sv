@@ -36,10 +36,14 @@ module exu_ring (
   logic                    ring_reset_n;
   logic                    ring_link_reset_n;
   logic                    core_link_reset_n;
+  logic                    ring_control_reset_n;
+  logic                    core_control_reset_n;
   logic                    link_reset_in_n;
   logic                    unused_ring_early_n;
   logic                    unused_ring_link_early_n;
   logic                    unused_core_link_early_n;
+  logic                    unused_ring_control_early_n;
+  logic                    unused_core_control_early_n;
 
   logic [7:0]              chain_q [4];
   logic [CONTROL_BITS-1:0] chain_control;
@@ -110,6 +114,28 @@ module exu_ring (
     .rst_n     (core_link_reset_n)
   );
 
+  // The control handshake's ends take the same assertion one edge later, each
+  // at the first edge of its own clock that sees it. One register in each
+  // clock decides that edge, so the assertion never changes, between edges,
+  // a signal that the running core or ring takes. A word that reached the
+  // core end before that edge is taken whole; a word loaded at that edge is
+  // cleared before the core acts on it.
+  exu_reset_sync #(.SYNC_ASSERT(1'b0), .SAMPLE_ASSERT(1'b1)) u_ring_control_reset (
+    .clk       (ring_clk),
+    .rst_in_n  (link_reset_in_n),
+    .scan_mode (scan_mode),
+    .early_n   (unused_ring_control_early_n),
+    .rst_n     (ring_control_reset_n)
+  );
+
+  exu_reset_sync #(.SYNC_ASSERT(1'b0), .SAMPLE_ASSERT(1'b1)) u_core_control_reset (
+    .clk       (core_clk),
+    .rst_in_n  (link_reset_in_n),
+    .scan_mode (scan_mode),
+    .early_n   (unused_core_control_early_n),
+    .rst_n     (core_control_reset_n)
+  );
+
   // Chain: capture, then shift
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
@@ -151,7 +177,7 @@ module exu_ring (
   // Send control, merging updates made while a word is in transit
   exu_sync u_control_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_link_reset_n),
+    .rst_n (ring_control_reset_n),
     .d     (control_seen_q),
     .q     (control_ack_sync)
   );
@@ -160,8 +186,8 @@ module exu_ring (
   assign control_send_new     = ring_update && control_idle;
   assign control_send_pending = control_pending_q && control_idle && !ring_update;
 
-  always_ff @(posedge ring_clk or negedge ring_link_reset_n) begin
-    if (!ring_link_reset_n) begin
+  always_ff @(posedge ring_clk or negedge ring_control_reset_n) begin
+    if (!ring_control_reset_n) begin
       control_req_q     <= 1'b0;
       control_pending_q <= 1'b0;
     end else begin
@@ -185,13 +211,13 @@ module exu_ring (
   // Receive control in the core domain
   exu_sync u_control_req_sync (
     .clk   (core_clk),
-    .rst_n (core_link_reset_n),
+    .rst_n (core_control_reset_n),
     .d     (control_req_q),
     .q     (control_req_sync)
   );
 
-  always_ff @(posedge core_clk or negedge core_link_reset_n) begin
-    if (!core_link_reset_n) begin
+  always_ff @(posedge core_clk or negedge core_control_reset_n) begin
+    if (!core_control_reset_n) begin
       control_seen_q <= 1'b0;
       ctrl_valid_q   <= 1'b0;
       ctrl_spare_q   <= '0;
