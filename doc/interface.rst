@@ -427,6 +427,9 @@ the end of cycle t + L - 1. The result can then be read:
    * - t + L + 2 and later
      - the file, unless the write was dead
 
+A reader issued at t + L + 1 that names the file register gets its old
+value.
+
 B(s,0) is loaded only in a cycle in which slot s completes a result, and keeps
 its value otherwise. B(s,1) takes the value of B(s,0) in every cycle. A
 reader that names B(s,k) gets whatever that register holds in its issue
@@ -460,7 +463,7 @@ Conflicts
      - the bit stays set
    * - ``IN`` with the input FIFO empty
      - the result is 0, and ``IN_EMPTY`` is set
-   * - ``OUT`` with the output FIFO full
+   * - ``OUT`` with the output FIFO full (four words at the start of the cycle, even if one leaves in that cycle)
      - the word is dropped, and ``OUT_FULL`` is set
    * - the core and AXI on one data bank in one cycle
      - the core is served, and AXI waits for a free cycle of that bank
@@ -507,7 +510,9 @@ count 1 or less, the level becomes inactive and fetch goes on to the next
 address. The inner level (``lv`` = 1) is checked first. Only when it is not
 active at that address, or becomes inactive there, is the outer level checked
 at the same address. A loop operation at a level that is still active replaces
-it, also when fetch reaches that level's end in the same cycle.
+it, also when fetch reaches that level's end in the same cycle. In that
+cycle fetch still follows the old level, and the new level starts with its
+full count.
 
 A taken branch takes priority over both levels. A taken branch whose target
 lies outside [start, end] of an active level makes that level inactive.
@@ -519,13 +524,17 @@ The core is either running or halted. Out of reset it is halted. While
 halted, nothing issues, fetch is idle and every operation already issued
 completes. A ``HALT`` in slot 3 halts the core after the three bundles behind
 it have issued. A ring word with ``RUN`` = 0 halts a running core at once:
-the bundles not yet issued are discarded, and issued ones complete. A ring
-word with ``RUN`` = 1 starts a halted core at ``START``, with both loop levels
-inactive. It is ignored while the core runs or still issues the bundles
-behind a ``HALT``. While an AXI burst to IMEM is open, the start waits
-(``RUN_PENDING``) and no new IMEM address is accepted. A word with ``RUN`` =
-0 cancels a waiting start. ``HALTED`` rises in the cycle in which the last
-bundle behind a ``HALT`` issues.
+the bundles not yet issued are discarded, and issued ones complete. Such a
+word stops issue in the cycle after the ``core_clk`` edge at which the core
+takes it, and its ``CLEAR`` and ``SAT_CLEAR`` act at the end of that same
+cycle. A ring word with ``RUN`` = 1 starts a halted core at ``START``, with
+both loop levels inactive. It is ignored while the core runs or still issues
+the bundles behind a ``HALT``. While an AXI burst to IMEM is open, the start
+waits (``RUN_PENDING``) and no new IMEM address is accepted. A waiting start
+goes in the cycle after the handshake of the burst's write response or last
+read beat. A word with ``RUN`` = 0 cancels a waiting start. ``HALTED`` rises
+in the cycle in which the last bundle behind a ``HALT`` issues. Fetch goes on
+from bundle 511 to bundle 0.
 
 The status field ``PC`` is the address of the last bundle issued.
 
@@ -687,11 +696,11 @@ Status bytes:
    * - C1
      - 7:0
      - ``PC``\ [7:0]
-     - last bundle issued
+     - last bundle issued, 0 after a core reset until a bundle issues
    * - C2
      - 0
      - ``PC``\ [8]
-     - last bundle issued
+     - last bundle issued, 0 after a core reset until a bundle issues
    * - C2
      - 1
      - ``OUT_FULL``
@@ -715,6 +724,12 @@ acknowledged, so that the core always ends with the last word written, even
 if ``core_clk`` was stopped or slow meanwhile. Updates written while a word is
 in transit are merged into one, and the core acts on the last. With both
 clocks at speed a word takes effect within 4 ring cycles of its update.
+With ``core_clk`` slow or stopped, a word sent at a ``ring_clk`` edge is
+taken at the third or fourth ``core_clk`` edge after it, a word held back is
+sent at the third or fourth ``ring_clk`` edge after the core takes the one in
+transit, and the first status word after a reset is loaded at the fourth or
+fifth ``ring_clk`` edge after the fourth ``core_clk`` edge after the port
+rises, never before the seventh ``ring_clk`` edge.
 
 Status is sent back the same way, continuously. A capture returns status no
 older than 8 ring cycles with ``core_clk`` at speed. The ring side keeps the
@@ -738,7 +753,7 @@ Both may be asserted at any time, alone or together.
      - effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles, with ``core_clk`` running
-     - the core halts, pipeline, FIFOs, pointers, loops, sticky bits and the AXI slave are cleared, and any open AXI burst is abandoned without a response. Register file, bypass registers, accumulators and memories keep their contents, except that a memory write in the cycle of assertion may or may not take place. The ring keeps its chain and control bytes, and nothing is sent to it. The core stays halted until the next ``ring_update`` with ``RUN`` = 1
+     - the core halts, pipeline, FIFOs, pointers, loops, sticky bits and the AXI slave are cleared, and any open AXI burst is abandoned without a response. Register file, bypass registers, accumulators and memories keep their contents. A store whose issue cycle ends at or before the second ``core_clk`` edge after ``core_rst_n`` falls is written, one whose issue cycle ends at the third edge may or may not be, and later stores are not. Beats of an abandoned AXI write burst may or may not have been written. The ring keeps its chain and control bytes, and nothing is sent to it. The core stays halted until the next ``ring_update`` with ``RUN`` = 1
    * - ``ring_rst_n``
      - 3 ``ring_clk`` cycles
      - the chain and the control bytes are cleared. Nothing is sent to the core, which keeps running as it was
@@ -747,15 +762,21 @@ Both may be asserted at any time, alone or together.
      - both of the above
 
 The core's reset is taken in two steps. Its assertion is synchronized to
-``core_clk``. The memory enables are cleared at the second ``core_clk``
-edge after ``core_rst_n`` falls, and the rest of the core two edges later,
+``core_clk``. The memory enables are cleared at the third ``core_clk``
+edge after ``core_rst_n`` falls, and the rest of the core at the fourth,
 so that no memory sees an enable with a changing address. The core runs up
 to and including the fourth ``core_clk`` edge after ``core_rst_n`` falls, so
-a result due at that edge still enters its bypass register. Release takes
-effect at the third ``core_clk`` edge after ``core_rst_n`` rises. Until then
-the AXI and stream ports accept nothing, and a transfer offered in the first
-cycle after the release waits for ``s_axi_awready``, ``s_axi_arready`` or
-``s_axis_tready``.
+a result due at that edge still enters its bypass register. Until the
+fourth ``core_clk`` edge after ``core_rst_n`` falls, the AXI slave still
+takes and answers transfers, so a master that shares this reset must ignore
+its responses in that window.
+
+Release takes effect at the third ``core_clk`` edge after ``core_rst_n``
+rises. Until then the AXI and stream ports accept nothing, and a transfer
+offered in the first cycle after the release waits for ``s_axi_awready``,
+``s_axi_arready`` or ``s_axis_tready``. ``s_axis_tready`` rises at the
+fourth ``core_clk`` edge after ``core_rst_n`` rises, and ``s_axi_awready``
+or ``s_axi_arready`` at that edge at the earliest.
 
 The ring reset is asserted at once and released at the third ``ring_clk``
 edge after ``ring_rst_n`` rises. The ring master waits 4 ``ring_clk`` cycles
@@ -950,8 +971,9 @@ cycles after it. These follow from the 4 ring cycles that a control word
 takes and the 8 ring cycles by which status may lag (see Register ring).
 
 Note that updates merged while a word is in transit act as the last word
-written, as they do for ``CLEAR``. A clear followed by an update with the
-bit at 0, both written before the first word was acknowledged, is lost. Keep
+written, as they do for ``CLEAR``. A clear written while an earlier word is
+in transit is lost if an update with the bit at 0 follows before that word
+is acknowledged, because the two are merged. Keep
 the bit at 1 in the updates that follow until you have read the flag as
 cleared, or write the bit at 0 only after that.
 

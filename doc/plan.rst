@@ -164,7 +164,7 @@ path is bounded by a maximum delay below one core period, so that the word
 is settled before its toggle arrives.
 
 The core reset is asserted and released synchronously to ``core_clk``. It
-first clears the memory enables and, two cycles later, the rest of the core,
+first clears the memory enables and, one cycle later, the rest of the core,
 so that an SRAM never sees an enable together with a changing address (see
 the Aalborg-EXU interface, Resets, for the lengths). The ring reset is
 asserted at once and released in the ring clock. Either reset clears both
