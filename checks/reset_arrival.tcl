@@ -31,23 +31,30 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Reset nets and the registers that R2-1 and R2-2 name
+# Reset nets and the registers that R2-1, R2-2 and R10-1 name
 # Each row: row of the design review, net, source registers, sink pin, how
 # the assertion arrives, and the registers that must be among the sinks. The
-# link resets are asserted from the ports through the clear arc of their
-# synchronizer's last stage, the core reset by a register on core_clk. The
-# memory enables have no clear pin and are cleared through D by the early
-# reset, two edges ahead of the rest of the core.
+# status link resets are asserted from the ports through the clear arc of
+# their synchronizer's last stage. The control resets and the core reset are
+# asserted by a register on their clock. The memory enables have no clear
+# pin and are cleared through D by the early reset, two edges ahead of the
+# rest of the core.
 set groups {
   R2-1 ring_link_reset {u_ring.u_ring_link_reset.reset_q*} RESET_B port {
-    u_ring.control_req_q u_ring.control_pending_q u_ring.status_seen_q
-    u_ring.u_control_ack_sync.meta u_ring.u_control_ack_sync.stable
+    u_ring.status_taken_q u_ring.status_strobe_q u_ring.status_seen_q
     u_ring.u_status_req_sync.meta u_ring.u_status_req_sync.stable
   }
   R2-1 core_link_reset {u_ring.u_core_link_reset.reset_q*} RESET_B port {
-    u_ring.control_seen_q u_ring.ctrl_valid_q u_ring.status_req_q
-    u_ring.u_control_req_sync.meta u_ring.u_control_req_sync.stable
+    u_ring.status_req_q
     u_ring.u_status_ack_sync.meta u_ring.u_status_ack_sync.stable
+  }
+  R10-1 ring_control_reset {u_ring.u_ring_control_reset.reset_q*} RESET_B clock {
+    u_ring.control_req_q u_ring.control_pending_q
+    u_ring.u_control_ack_sync.meta u_ring.u_control_ack_sync.stable
+  }
+  R10-1 core_control_reset {u_ring.u_core_control_reset.reset_q*} RESET_B clock {
+    u_ring.control_seen_q u_ring.ctrl_valid_q u_ring.ctrl_run_q u_ring.ctrl_clear_q
+    u_ring.u_control_req_sync.meta u_ring.u_control_req_sync.stable
   }
   R2-2 core_reset {u_core_reset.reset_q*} RESET_B clock {
     u_fetch.f1_valid
@@ -228,6 +235,41 @@ foreach row $rows {
   lappend timed_rows $row
 }
 set rows $timed_rows
+
+# Time the control registers' cleared outputs into their loads
+# A control reset clears its registers just after an edge, and the cleared
+# values must reach every load before the next edge, or that edge could see
+# a word half cleared. Only the clear arcs carry these paths.
+set cleared_paths {}
+foreach {review net patterns sink_pin assertion required} $groups {
+  if {$review ne "R10-1"} continue
+  set sources [get_cells -quiet $patterns]
+  set cleared [lsort -unique [lmap row $rows {
+    if {[dict get $row net] ne $net} continue
+    get_full_name [get_cells -of_objects [get_pins [dict get $row pin]]]
+  }]]
+  set outputs [get_pins -of_objects [get_cells $cleared] -filter "direction == output"]
+  set path_ends [find_timing_paths -from $sources -through $outputs -path_delay max \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $path_ends]} {
+    lappend failures "$net: no path from the reset register through the [llength $cleared] cleared registers"
+    continue
+  }
+
+  # Take the worst of the path groups
+  set path_end [lindex $path_ends 0]
+  foreach candidate $path_ends {
+    if {[get_property $candidate slack] < [get_property $path_end slack]} {
+      set path_end $candidate
+    }
+  }
+  set slack [get_property $path_end slack]
+  set end_pin [get_full_name [get_property $path_end endpoint]]
+  lappend cleared_paths [format "%-18s %4d cleared registers, worst load %s, slack %.3f ns" $net [llength $cleared] $end_pin $slack]
+  if {$slack < 0} {
+    lappend failures [format "%s: the cleared outputs reach %s with negative slack %.3f ns" $net $end_pin $slack]
+  }
+}
 set sta_preset_clear_arcs_enabled 0
 
 # Spread per reset net and clock domain
@@ -287,6 +329,11 @@ foreach row [lsort -command {apply {{a b} {
     [dict get $row assert] [dict get $row max_slack] [dict get $row min_slack] [dict get $row pin]]
 }
 puts $channel ""
+puts $channel "Paths from each control reset through its cleared registers into their loads:"
+foreach line $cleared_paths {
+  puts $channel $line
+}
+puts $channel ""
 foreach failure $failures {
   puts $channel "FAIL $failure"
 }
@@ -299,6 +346,9 @@ puts [format "reset-arrival: %-5s %-18s %-9s %5s %9s %9s %9s %9s %9s  %-15s %s" 
   row net domain pins release assert bound max_slack min_slack checks verdict]
 foreach line $summaries {
   puts "reset-arrival: $line"
+}
+foreach line $cleared_paths {
+  puts "reset-arrival: cleared $line"
 }
 foreach failure $failures {
   puts "reset-arrival: FAIL $failure"
