@@ -15,6 +15,7 @@ CROSSINGS = ROOT / "signoff/exu_common.toml"
 SYNCHRONIZER_FIRST = re.compile(r"^.+\.meta(\[\d+\])?\$")
 RESET_SYNC_FLOP = re.compile(r"^.+?\.(g_async_assert\.stage\[\d\]|reset_q)\$")
 RESET_SAMPLE_FIRST = re.compile(r"^.+?\.g_sync_assert\.sample\[0\]\$")
+RESET_HELD_STAGE = re.compile(r"^(?P<prefix>.+?)\.g_async_assert\.stage\[1\]\$")
 DECISION_GATES = {"u_ring.u_status_gate": "u_ring.status_strobe_q"}
 COLUMNS = "instance\tscheme\tfrom\treason\tpath"
 
@@ -41,6 +42,12 @@ def buffered_source(netlist, net):
             return source, steps
         steps.append(netlist.master(name).replace("sg13g2_", ""))
         net = netlist.pin_net(name, "A")
+
+
+def has_no_clear(netlist, name, memo):
+    """Whether a flop has no clear, or one tied inactive"""
+    kind, _ = clear_of(netlist, name, memo)
+    return kind in ("none", "tied")
 
 
 def query(netlist, crossings):
@@ -98,6 +105,27 @@ def query(netlist, crossings):
                 entries.append((name, "reset", ",".join(ports),
                                 f"reset synchronizer flop on {clocks[name]}, clear released straight from the reset input",
                                 f"{CLEAR_PIN} < {trace(netlist, clear)}"))
+            continue
+
+        # A synchronizer with SAMPLE_ASSERT=1 ends in a reset_q with no clear,
+        # which takes the assertion that its own stage[1] holds at D
+        source, buffers = buffered_source(netlist, data) if data else (None, [])
+        held = RESET_HELD_STAGE.match(source[0]) if source and source[0] != "port" else None
+        if held and netlist.is_flop(source[0]) and len(data_cone) == 1 and has_no_clear(netlist, name, memo):
+            stage = source[0]
+            stage_clear_net = netlist.pin_net(stage, CLEAR_PIN)
+            stage_clear = netlist.cone(stage_clear_net, memo) if stage_clear_net else frozenset()
+            ports = sorted(pin for _, pin in stage_clear)
+            if not stage_clear or not all(kind == "port" and pin in reset_ports for kind, pin in stage_clear):
+                faults.append(f"{name} takes {stage} at D, which is not cleared straight from the reset inputs")
+            elif not name.startswith(held["prefix"] + ".reset_q$") or clocks[stage] != clocks[name]:
+                faults.append(f"{name} takes {stage} at D with no clear, but is not the reset_q of that "
+                              "exu_reset_sync instance in the same clock")
+            else:
+                path = " < ".join(["D"] + buffers + [f"{stage} on {clocks[stage]}, cleared from {' and '.join(ports)}"])
+                entries.append((name, "reset", ",".join(ports),
+                                f"reset synchronizer assertion sample on {clocks[name]}, takes its own stage[1] "
+                                "at D with no clear (SAMPLE_ASSERT=1)", path))
             continue
 
         # A synchronous reset's first sample takes the port at D. A reset input

@@ -232,10 +232,11 @@ gls-bad-status-gate: sdf bench-src gls/status_fault.py gls/bench_gls.py $(GLS_HA
 .PHONY: gls-bad-setup gls-bad-hold gls-bad-annotation gls-bad-seeds gls-bad-crossings-line gls-bad-crossings-log \
   gls-bad-status-gate
 
-# Every annotated run, the bad inputs and the status sweeps
+# Every annotated run, the bad inputs and the status and control sweeps
 # A step expected to fail must fail with its own message, or make gls fails.
 GLS_STEPS := sdf-compare gls-points gls-bench-slow gls-bench-fast gls-seeds-slow gls-seeds-fast \
-  gls-scan-slow gls-scan-fast gls-reset-x b0-status-sweep a2-status-sweep gls-crossings
+  gls-scan-slow gls-scan-fast gls-reset-x b0-status-sweep a2-status-sweep b0-control-sweep a2-control-sweep \
+  gls-crossings
 GLS_FAILS := gls-bad-setup gls-bad-hold gls-bad-annotation gls-bad-seeds gls-bad-crossings-line gls-bad-crossings-log \
   gls-bad-status-gate b0-status-sweep-void b0-status-sweep-late-clear
 GLS_SIGN_gls-bad-setup := ^setup-fault: FAIL, BENCH FAIL at
@@ -270,8 +271,8 @@ gls:
 	    passed=$$((passed + 1)); verdict=PASS; \
 	  else failed=$$((failed + 1)); verdict=FAIL; fi; \
 	  echo "gls: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
-	  grep -h 'listed miss\|^STATUS-SWEEP' $(GLS_DIR)/logs/$$step.log | sed 's/^gls-bench: /gls:   /; s/^STATUS/gls:   STATUS/' \
-	    || true; \
+	  grep -h 'listed miss\|^STATUS-SWEEP\|^CONTROL-SWEEP' $(GLS_DIR)/logs/$$step.log \
+	    | sed 's/^gls-bench: /gls:   /; s/^STATUS/gls:   STATUS/; s/^CONTROL/gls:   CONTROL/' || true; \
 	done; \
 	$(foreach step,$(GLS_FAILS),$(call gls_fail_step,$(step))) \
 	python3 gls/violations.py $(GLS_DIR)/b0 --out $(GLS_DIR)/violations.tsv \

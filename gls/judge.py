@@ -33,6 +33,11 @@ REASONS = {
     "reset synchronizer first sample":
         "the next sample flop takes this flop's value one edge later, so the reset's edge is seen one "
         "core_clk edge early or late",
+    "reset synchronizer assertion sample":
+        "the synchronizer's own stage[1] fell at the reset's assertion next to this edge; the flop takes the "
+        "assertion at this edge or the next, and either way every register that it clears is cleared just after "
+        "one edge of its clock, all together, while the stages ahead hold the assertion; how long a flop that went "
+        "metastable takes to settle is not simulated",
     "reset assertion, own clear":
         "the reset that this flop sees clears it and holds it until the release, so the clear replaces "
         "whatever the edge left",
@@ -61,6 +66,7 @@ EXEMPT_CHECKS = {
     "synchronizer first stage": DATA_CHECKS,
     "reset synchronizer flop": RELEASE_CHECKS,
     "reset synchronizer first sample": DATA_CHECKS,
+    "reset synchronizer assertion sample": DATA_CHECKS,
 }
 
 
@@ -100,6 +106,8 @@ def exemption_rule(reason):
         return "reset synchronizer first sample"
     if reason.startswith("reset synchronizer flop"):
         return "reset synchronizer flop"
+    if reason.startswith("reset synchronizer assertion sample"):
+        return "reset synchronizer assertion sample"
     if reason.startswith("status clock gate"):
         return "status gate decision"
     return None

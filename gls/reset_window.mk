@@ -1,4 +1,4 @@
-# Status word at a late core reset, swept with delays
+# Status and control words at a late reset, swept with delays
 
 STATUS_SWEEP_JOBS := 8
 STATUS_SWEEP_LEADS := -1000:38950:50
@@ -74,3 +74,52 @@ b0-status-sweep-late-clear: sdf gls/status_sweep.py gls/status_sweep_tb.sv gls/s
 	  --leads=3000:6000:50 --phases 8 --partial)
 
 .PHONY: b0-status-sweep a2-status-sweep b0-status-sweep-void b0-status-sweep-late-clear
+
+# Control word at a ring reset, swept around the core_clk edge E1 that acts on
+# it, with the core running (RUN=1 CLEAR=1) and halted (RUN=1 START=0x155).
+# The leads reach past the edge before E1, where B0's control synchronizer
+# decides whether the word is taken.
+CONTROL_SWEEP_JOBS := 8
+CONTROL_SWEEP_LEADS := -1000:12000:50
+CONTROL_SWEEP_PHASES := 8
+CONTROL_SWEEP_CORNERS := slow fast
+CONTROL_SWEEP_DIR := $(GLS_DIR)/b0/control_sweep
+A2_CONTROL_SWEEP_DIR := $(GLS_DIR)/a2/control_sweep
+
+# One corner's sweep: $(1) revision, $(2) corner, $(3) netlist, $(4) SDF
+# folder, $(5) harness folder, $(6) exemption list, $(7) further options
+control_sweep = python3 gls/control_sweep.py --revision $(1) --corner $(2) --netlist $(3) \
+  --sdf $(4)/exu_$(GLS_VIEW_$(2))_sim.sdf --ports $(4)/exu_$(GLS_VIEW_$(2))_ports.txt \
+  --exempt $(6) --harness $(5)/harness/exempt_harness.sv --tables $(5)/harness \
+  --leads=$(CONTROL_SWEEP_LEADS) --phases $(CONTROL_SWEEP_PHASES) \
+  --jobs $(CONTROL_SWEEP_JOBS) --simulate "$(GLS_SIM)" --out $(5)/$(2) $(7)
+
+# Both corners run, and the target fails if either fails
+b0-control-sweep: sdf gls/control_sweep.py gls/control_sweep_tb.sv $(GLS_HARNESS)
+	$(call gls_harness,$(CONTROL_SWEEP_DIR),exu_control_sweep_tb,$(GLS_NETLIST),gls/exempt.txt)
+	@failed=0; \
+	$(foreach corner,$(CONTROL_SWEEP_CORNERS),start=$$(date +%s); \
+	  $(call control_sweep,B0,$(corner),$(GLS_NETLIST),$(GLS_SDF),$(CONTROL_SWEEP_DIR),gls/exempt.txt) \
+	  || failed=$$((failed + 1)); \
+	  echo "control-sweep: B0 $(corner) in $$(( $$(date +%s) - start )) s"; ) \
+	cat $(foreach corner,$(CONTROL_SWEEP_CORNERS),$(CONTROL_SWEEP_DIR)/$(corner)/summary.txt) \
+	  > $(CONTROL_SWEEP_DIR)/summary.txt; \
+	echo "control-sweep: tables in $(CONTROL_SWEEP_DIR)/*/control_sweep.tsv"; \
+	test $$failed -eq 0
+
+# The same sweep on A2, whose link reset clears the core end at once and
+# must still show bad points at both corners
+a2-control-sweep: $(A2_NETLIST) $(A2_SDF_FILES) gls/control_sweep.py gls/control_sweep_tb.sv $(GLS_HARNESS)
+	$(call gls_harness,$(A2_CONTROL_SWEEP_DIR),exu_control_sweep_tb,$(A2_NETLIST),$(A2_EXEMPT))
+	@shown=0; \
+	$(foreach corner,$(CONTROL_SWEEP_CORNERS),start=$$(date +%s); \
+	  $(call control_sweep,A2,$(corner),$(A2_NETLIST),$(A2_SDF),$(A2_CONTROL_SWEEP_DIR),$(A2_EXEMPT),--expect-bad) \
+	  && shown=$$((shown + 1)); \
+	  echo "control-sweep: A2 $(corner) in $$(( $$(date +%s) - start )) s"; ) \
+	cat $(foreach corner,$(CONTROL_SWEEP_CORNERS),$(A2_CONTROL_SWEEP_DIR)/$(corner)/summary.txt) \
+	  > $(A2_CONTROL_SWEEP_DIR)/summary.txt; \
+	if [ $$shown -eq $(words $(CONTROL_SWEEP_CORNERS)) ]; then \
+	  echo "a2-control-sweep: PASS, A2 still acts on a control word that its link reset has cleared in part, at each corner ($(CONTROL_SWEEP_CORNERS)), so the sweep sees the fault that B0 removes"; \
+	else echo "a2-control-sweep: FAIL, A2 did not show bad points at every corner"; exit 1; fi
+
+.PHONY: b0-control-sweep a2-control-sweep
