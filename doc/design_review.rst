@@ -23,7 +23,10 @@ added cases R8-1 to R8-5. A reading of the requirements, the plan, the
 released RTL and A2's patches, the interface, the locked bench and the kit's
 SRAM model and Liberty, with the power instances of A0's workload run in
 release 1.5 and zero-delay runs of the bench on scratch copies of A2's RTL
-with one revision B0 change each, added cases R9-1 to R9-6. Each row
+with one revision B0 change each, added cases R9-1 to R9-6. A reading of
+the resets of revision B0's control handshake against the rule that either
+reset may be asserted at any time, with a simulation of the released RTL in
+which one clear of the core end was held back, added case R10-1. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row is closed only when that test or run exists and passes.
 
@@ -402,5 +405,11 @@ covers it. A row is closed only when that test or run exists and passes.
      - moderate
      - the decode group stays on the free clock
      - sign-off's timing of B0: the worst ``func122`` path still starts at ``u_decode.slot_data``, +0.196 ns at slow (``runs/b0.rst``)
+     - closed
+   * - R10-1
+     - ``ring_rst_n`` falls 0.3 ns before the ``core_clk`` edge at which the core acts on a control word. The link reset clears ``ctrl_valid_q`` and the word registers up to 1.12 ns apart at slow, and their loads take the cleared values along paths of different delay, so that edge sees part of a word: a running core sent ``RUN`` = 1 and ``CLEAR`` = 1 halts, and a halted core sent ``RUN`` = 1 and ``START`` = 0x155 starts at bundle 0
+     - serious
+     - each end of the control handshake has a reset synchronizer whose stages hold the assertion and whose last register, with no clear, takes it at the first edge of its own clock, so that the control registers are cleared just after one edge. The status handshake keeps A2's link resets, and the crossing entries of both reset inputs give the reason for each clock
+     - ``make control-window`` (the lead of ``ring_rst_n`` swept in 50 ps steps across the edge that takes a word, one clear of the core end held 0.6 ns, core running and halted), which fails on the released RTL and on ``make control-window-bad``; ``make b0-control-sweep`` with delays at slow and fast, with ``make a2-control-sweep`` as the bad input; ``make reset-arrival``, in which the cleared outputs reach their loads within the period
      - closed
 

@@ -1126,15 +1126,16 @@ Revision B0
 
 Revision B0 is a full-layer revision with the function, ports and outline
 of revision A2. The Revision A1 and Revision A2 sections hold for B0 as
-written, apart from the two changes below. Nothing else that you can see at
-the ports or in the ring's bytes changes, and the figures of the status
+written, apart from the three changes below. Nothing else that you can see
+at the ports or in the ring's bytes changes, and the figures of the status
 handshake are A2's.
 
 Status at a core reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The reset structure of revision A2 stays. Either port clears both ends of
-each handshake and the strobe, each end is released in its own clock, and
+The reset structure of revision A2 stays for the status handshake. Either
+port clears both ends of that handshake and the strobe, each end is released
+in its own clock, and
 the minimum reset lengths are those of the Resets section. B0 changes how
 ``ring_status_q`` takes a word and when ``status_hold_q`` may reload:
 
@@ -1172,6 +1173,27 @@ asserted before an edge" read as above.
 A ring reset with ``core_clk`` stopped or slow sends nothing to the core, as
 in revision A2, and the core does not run an old control word again when
 its clock returns.
+
+Control at a reset
+~~~~~~~~~~~~~~~~~~
+
+Either port still clears both ends of the control handshake, and each end is
+still released at the third edge of its own clock after the port rises. Each
+end now takes the assertion at the first edge of its own clock after the
+port falls, or, with that clock stopped, at its first edge after it returns.
+A reset synchronizer at each end holds the assertion at once, and its last
+register, which has no clear, takes it at that edge, so that every control
+register of that end is cleared just after one edge. No edge therefore sees
+a control word partly cleared:
+
+- a word that the core end took before that edge acts whole at it,
+- a word that the core end takes at that edge is cleared before the core
+  acts on it.
+
+A ring reset thus leaves a running core running, and leaves a halted core
+either halted or started at ``START``, whatever the lead of ``ring_rst_n``
+before the edge at which the core acts on a word. The same holds at a core
+reset up to the edge at which the core's own reset takes effect.
 
 IMEM reads
 ~~~~~~~~~~

@@ -168,8 +168,12 @@ first clears the memory enables and, one cycle later, the rest of the core,
 so that an SRAM never sees an enable together with a changing address (see
 the Aalborg-EXU interface, Resets, for the lengths). The ring reset is
 asserted at once and released in the ring clock. Either reset clears both
-ends of both handshakes, and the core's new-word strobe is a register, so
-that skew in an asynchronous reset tree cannot load a control word.
+ends of both handshakes. The status handshake's ends are cleared at once,
+and its word is loaded through a clock gate whose latch decides for the whole
+word. Each end of the control handshake takes the assertion from a reset
+synchronizer whose last register has no clear, so that its registers are
+cleared just after an edge of their own clock and never change between
+edges while the other logic of that clock runs.
 
 Every flip-flop is scanned, on eight chains stitched by location after the
 first global placement. Chains 0 to 6 hold ``core_clk`` flops and chain 7
@@ -353,7 +357,7 @@ the same outline, macro sizes and supply feed points, so that the chip takes
 it with new views and no change at its boundary. The RTL, the flow and the
 sign-off configuration of level ``exu`` describe B0, and revisions A0, A1 and
 A2 are rebuilt from release 1.5's commit. B0's bench is the release 1.5
-bench with the A1 and A2 bench and model patches applied. B0 makes six
+bench with the A1 and A2 bench and model patches applied. B0 makes seven
 changes:
 
 1. A1's rounding and saturation flags and A2's registered status strobe are
@@ -387,6 +391,12 @@ changes:
    gcell column at each bank column's inner edge is kept for the banks' own
    pins. The pins are placed on A2's shapes from a committed list, so that
    no RTL change can move them.
+7. Control at a reset. Each end of the control handshake is cleared by a
+   reset synchronizer of its own, whose last register has no clear and
+   takes the assertion at the first edge of its clock. The core then acts
+   on a control word whole or not at all, whatever the lead of either reset
+   before the edge that takes the word, while the release and the status
+   handshake stay as in A2.
 
 B0 meets every target above, and its workload power in ``func122`` at
 typical is at most 24.0 mW, against A2's 30.31 mW in release 1.5. The power
