@@ -404,7 +404,7 @@ covers it. A row is closed only when that test or run exists and passes.
      - The worst ``func122`` path starts at an ungated decode flop with 0.088 ns of common-path credit, which a gate at the decode group's root would reduce
      - moderate
      - the decode group stays on the free clock
-     - sign-off's timing of B0: the worst ``func122`` path still starts at ``u_decode.slot_data``, +0.196 ns at slow (``runs/b0.rst``)
+     - sign-off's timing of B0: the worst register-to-register ``func122`` path still starts at ``u_decode.slot_data``, +0.621 ns at slow in release 2.1 (``runs/b0.rst``)
      - closed
    * - R10-1
      - ``ring_rst_n`` falls 0.3 ns before the ``core_clk`` edge at which the core acts on a control word. The link reset clears ``ctrl_valid_q`` and the word registers up to 1.12 ns apart at slow, and their loads take the cleared values along paths of different delay, so that edge sees part of a word: a running core sent ``RUN`` = 1 and ``CLEAR`` = 1 halts, and a halted core sent ``RUN`` = 1 and ``START`` = 0x155 starts at bundle 0

@@ -95,9 +95,9 @@ Two things change in behaviour, neither visible to software:
 
 B0 also gates more register groups, splits its tie nets and clears the last
 global-route overflow. At the workload in ``func122`` at typical it draws
-22.66 mW, against A2's 30.31 mW, and its static IR drop is 0.254% from the
-same feed points (record run and release 2.0, with the power by group in the
-run record of revision B0). Budget the chip's supply for the lower figure
+22.98 mW, against A2's 30.31 mW, and its static IR drop is 0.260% from the
+same feed points (release 2.1, with the power by group in the run record of
+revision B0). Budget the chip's supply for the lower figure
 only where the program, like the workload, spends its time in one-bundle
 loops or halted. The ring's status figures of the table above are A2's.
 
