@@ -326,6 +326,36 @@ the diagnosis and the fix that followed.
      - 0
      - 47.3%
      - ``b0.rst``
+   * - B0 with the control reset synchronizers, clean clone, then the figures recorded
+     - 67a113c
+     - GDS, SIGNOFF FAIL on ``record`` alone (release 2.0's figures), then SIGNOFF PASS with ``--record``; own checks 17 of 17
+     - +1.086, +0.544 (``func122``)
+     - 0
+     - +0.084
+     - 0 at placement and at the routing stage
+     - 0
+     - 48.2%
+     - ``b0.rst``
+   * - clean clone, B0 with the recorded figures, then the simulation with delays
+     - 52c3d48
+     - GDS, SIGNOFF PASS with ``--release``, own checks 17 of 17, ``make gls`` 22 passed, 1 failed (a listed miss's pattern)
+     - +1.086, +0.544 (``func122``)
+     - 0
+     - +0.084
+     - 0 at placement and at the routing stage
+     - 0
+     - 48.2%
+     - ``b0.rst``, ``gate-sim.rst``
+   * - release 2.1, clean clone, B0, then the simulation with delays and the hand-off
+     - decb394
+     - GDS, SIGNOFF PASS with ``--release``, own checks 17 of 17, ``make gls`` 23 of 23
+     - +1.086, +0.544 (``func122``)
+     - 0
+     - +0.084
+     - 0 at placement and at the routing stage
+     - 0
+     - 48.2%
+     - ``b0.rst``, ``gate-sim.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

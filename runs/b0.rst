@@ -85,6 +85,116 @@ status-reset`` (703 checks, with ``core_clk`` at speed, stopped, at 86.8 ns
 and at 26.04 ns) and ``make skew-window`` pass, and each fails on its bad
 input.
 
+Control word at a ring reset
+----------------------------
+
+A2 and release 2.0 of B0 cleared the core end of the control handshake
+(``ctrl_valid_q`` and the word registers) straight from the link reset,
+which asserts at once from ``ring_rst_n`` and ``core_rst_n``. The
+``core_clk`` registers that take them are not cleared by a ring reset, so a
+ring reset changed their inputs at any point of the cycle, and the clears
+reach their pins up to 1.12 ns apart at slow (``make reset-arrival`` on
+release 2.0's layout). A ``core_clk`` edge inside that spread could act on
+a word with some fields cleared: a running core sent ``RUN`` = 1 and
+``CLEAR`` = 1 could halt, and a halted core sent ``RUN`` = 1 and ``START``
+= 0x155 could start at another bundle. A zero-delay simulation clears every
+register at once and cannot show it, which is why the ring resets 0.1 ns
+either side of an edge in review case R2-1's test passed.
+
+Commit 16d8cf1 gives each end of the control handshake a reset synchronizer
+of its own (``u_core_control_reset`` in ``core_clk``,
+``u_ring_control_reset`` in ``ring_clk``, ``SAMPLE_ASSERT=1``). Its two
+stages take the assertion at once and its last register, which has no
+clear, takes it at the next edge of its clock, so that every control
+register of that end is cleared just after one edge. The status handshake
+keeps A2's link resets and B0's clock gates, and its sweeps are unchanged.
+The crossing entry of the reset inputs was split into one for each port,
+limited to the synchronizers that it reaches, with the reason for each
+clock that it does not clear (commit 9b112b8); ``signoff run --only
+crossings`` passed 9 of 9 on the layout of 16d8cf1.
+
+Zero delay, one clear held back (``make control-window``): the lead of
+``ring_rst_n`` before the edge E1 at which the core acts on the word is
+stepped by 25 ps over one ``core_clk`` period (347 leads), the core is
+running or halted, and the clear of ``ctrl_valid_q``, of ``ctrl_run_q`` or
+of both reaches them 0.6 ns after the others, about half of the measured
+spread. 2,082 points a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - failed points
+     - first failures
+   * - released, commit 6e1ded5 (``make control-window-released``)
+     - 48
+     - the running core halted, or the halted core started at 0x000, at leads of 0.010 to 0.585 ns
+   * - B0 with the control registers put back on the link resets (``make control-window-bad``)
+     - 48
+     - the same
+   * - B0 at 16d8cf1 (``make control-window``)
+     - 0
+     - 
+
+Timing of the cleared outputs (``make reset-arrival``): the two control
+resets are asserted by a register on their clock, and the check times the
+paths from each through its registers' clear arcs into their loads, which
+the default timing leaves out. On the layout of 16d8cf1 the worst is +0.879
+ns in ``func122`` and +1.421 ns in ``func``, at slow. As a bad input, the
+same check with ``core_clk`` at 3.0 ns (a scratch copy of the constraints,
+not committed) reported -4.259 ns on the core control reset's cleared paths
+and failed.
+
+The RTL of B0 against A2's (``make equiv-a2``) was proved equal with six named
+differences left out, the new one being ``control_reset_at_edge.patch``;
+without that patch it is not equal, at 91 clear points.
+
+The sweep with delays (``make b0-control-sweep`` and ``make
+a2-control-sweep``, leads of the ring reset from -1.0 to 12.0 ns before E1
+in 50 ps steps, 8 phases of ``core_clk``, a running core sent RUN=1
+CLEAR=1 and a halted core sent RUN=1 START=0x155), on the layout of the
+working tree at 16d8cf1 (``final.v`` 4b87a8b13065b4fb by SHA-256):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, corner
+     - points
+     - void
+     - bad
+     - halted core started at 0x155 up to
+     - halted core stayed halted from
+   * - A2, slow
+     - 4,176
+     - 0
+     - 88, started at 0x111 or unknown, leads 1.30 to 1.80 ns
+     - 1.250 ns
+     - 1.850 ns
+   * - A2, fast
+     - 4,176
+     - 0
+     - 32, started at 0x111 or unknown, leads 0.40 to 0.55 ns
+     - 0.350 ns
+     - 0.600 ns
+   * - B0, slow
+     - 4,176
+     - 0
+     - 0
+     - 7.750 ns
+     - 7.800 ns
+   * - B0, fast
+     - 4,176
+     - 0
+     - 0
+     - 7.900 ns
+     - 7.950 ns
+
+The running core kept its loop at every point of both revisions, since
+A2's layout clears ``ctrl_valid_q`` and ``ctrl_run_q`` together. B0's
+decision lies where ``u_core_control_reset.reset_q`` takes the assertion at
+the edge before E1 or at E1, and the simulation takes one of the two there
+(``runs/gate-sim.rst``).
+
 IMEM reads and clock gating
 ---------------------------
 
@@ -104,8 +214,9 @@ decode group thus stays on the free clock, and the worst ``func122`` path
 (``u_decode.slot_data[358]`` to ``u_bypass.g_slot[3].stage0[0]``, +0.196 ns)
 keeps its common-path credit (review case R9-6).
 
-``make equiv-a2`` proves B0's RTL equal to A2's with five named differences
-left out, each a patch in ``checks/equiv_a2``: ``status_hold_q``'s load in
+``make equiv-a2`` proved B0's RTL of 657d07a equal to A2's with five named
+differences left out (six since the control reset of commit 16d8cf1, see
+Control word at a ring reset), each a patch in ``checks/equiv_a2``: ``status_hold_q``'s load in
 reset, the IMEM read enable, and three gates whose agreement with A2 holds
 only in reachable states (B(s,1), the IMEM pin registers and the X and Y pin
 registers). The checker in settled mode takes no such invariant, so those
@@ -264,6 +375,127 @@ The one failed run is ``reset_core`` at seed 109 at slow, the listed
 ``gls_scan_data_model``. The sweep figures in the table above are those of
 this run.
 
+Release 2.1
+-----------
+
+Release 2.1 lays B0 out again with the control reset synchronizers of
+commit 16d8cf1. ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone
+of 67a113c passed every check but ``record``, whose figures were still
+release 2.0's::
+
+   FAIL  record       12 of 16 items passed, 0 s
+           fail cell_area_um2: 6.2475e+05, recorded as 6.1096e+05 (within 1.22e+04)
+           fail excepted_endpoints: 1728, recorded as 1694 (within 0.02)
+           fail setup_slack_ns: 0.54404, recorded as 0.19555 (within 0.174)
+           fail synth_cells: 31977, recorded as 30758 (within 615)
+
+Synthesis maps the new RTL to 31,977 cells, 1,219 more than 6e1ded5's 30,758
+for 6 more flops; a synthesis of 6e1ded5 in a scratch clone on the same
+machine gave 30,758 again, so the difference is the mapping's response to
+the new RTL (406 more buffers, the rest spread over the logic cells), not a
+change of tools. Its own worst slack after synthesis is -1.131 ns against
+-1.336 ns. ``make signoff-exu SIGNOFF_FLAGS=--record`` on the same build
+then passed with the figures written, and they were committed as
+``runs/signoff.csv`` (commit 52c3d48).
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 52c3d48 passed,
+and its ``make gls`` failed only on the pattern of a listed miss, which
+moved with the new layout (``gate-sim.rst``, Release 2.1). With that
+pattern mended (commit decb394), ``make signoff SIGNOFF_FLAGS=--release`` in
+a clean clone of decb394 with an empty build folder rebuilt the layout byte
+for byte (``final.def`` 79779ced10b59ea7, ``final.gds`` bc6adeaa72c41e0b,
+``final.v`` 4b87a8b13065b4fb, the same netlist as the working tree's at
+16d8cf1) in 24 minutes and ended::
+
+   PASS  drc          3 of 3 items passed, 678 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 65 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+   own-checks: 17 passed, 0 failed
+   signoff: 3 passed, 0 failed
+
+The report says release true and leaves no check unrun. Its own checks
+included::
+
+   CONTROL-WINDOW PASS (2082 points, running core kept running at 1041, halted core kept halted at 0 and started at 0x155 at 1041, late clear pending at E1 in 0, core end cleared at a core_clk edge 2082 times and between edges 0 times)
+   control-window-bad: PASS, the check failed on checks/faults/control_link_async.patch
+   control-window-released: PASS, the check failed on the RTL of 6e1ded5
+   reset-arrival: cleared core_control_reset   19 cleared registers, worst load u_regfile.read_data[11]$_DFFE_PP_/D, slack 0.879 ns
+
+The last line is ``func122`` at slow. Both bad runs failed at 48 of 2,082
+points. Figures against release 2.0, from sign-off's report and the placed
+design's check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup at slow, ``func`` / ``func122`` / ``shift``
+     - +0.738 / +0.196 / +3.095 ns
+     - +1.086 / +0.544 / +3.769 ns
+   * - worst ``func122`` path
+     - ``u_decode.slot_data[358]`` to ``u_bypass.g_slot[3].stage0[0]``
+     - ``s_axi_arsize[1]`` to ``u_axi.target_q[1]``; the worst between registers, ``u_decode.slot_data[68]`` to ``u_bypass.g_slot[0].stage0[20]``, +0.621 ns
+   * - hold at fast, ``func`` / ``shift``
+     - +0.074 / +0.074 ns
+     - +0.090 / +0.084 ns
+   * - cells after synthesis, and without buffers and ties
+     - 30,758, 28,086
+     - 31,977, 28,899
+   * - cell area
+     - 610,956 um2
+     - 624,754 um2
+   * - utilization of the rows before spare cells, with the canyons
+     - 47.3%
+     - 48.2%
+   * - spare cells
+     - 3.03%, rows within 81 um
+     - 3.05%, rows within 73 um
+   * - global-route overflow, placement and routing stages
+     - 0 and 0
+     - 0 and 0 (the placement stage from ``make groute`` on the record build)
+   * - tie cells
+     - 801
+     - 795, 5,770 um2, none with a buffer behind it
+   * - power at the workload, ``func122``, typical
+     - 22.66 mW
+     - 22.98 mW
+   * - static IR drop
+     - 0.254%
+     - 0.260%
+   * - port skew
+     - 0.071 ns
+     - 0.100 ns
+   * - spare clock gate of ``core_clk`` to its own tie-low cell
+     - 279 um
+     - 20 um (``doc/spare_cells.rst``, made again by ``make spare-map``)
+
+Power by group on the release build (``make power-groups``): 22.975 mW, of
+which the clock-tree buffers take 4.883 mW against 4.474 mW in release 2.0
+and other cells 2.397 mW against 2.512 mW; every other group of the table
+in Power by group lies within 0.02 mW of release 2.0's. 3,712 of 4,649 flops
+sit behind a clock gate (3,709 of 4,640 before), the ring's 146 flops
+including the six of the two control synchronizers.
+
+``make gls`` in the same checkout ran in 30 minutes and ended::
+
+   gls:   b0 slow reset_core-seed109 listed miss gls_scan_data_model in  40.5 s  GLS FAIL build/gls/b0/seeds_slow/reset_core-seed109: 39 violations, 39 allowed, 2 failures
+   gls:   STATUS-SWEEP PASS (B0 slow: 12800 points, 0 bad, 0 void)
+   gls:   STATUS-SWEEP PASS (B0 fast: 12800 points, 0 bad, 0 void)
+   gls:   CONTROL-SWEEP PASS (B0 slow: 2088 points running, 2088 points halted, 0 bad, 0 void)
+   gls:   CONTROL-SWEEP PASS (B0 fast: 2088 points running, 2088 points halted, 0 bad, 0 void)
+   gls:   CONTROL-SWEEP BAD SHOWN (A2 slow: 88 bad points at leads 1300 to 1800 ps, 2088 points running, 2088 points halted, 0 void)
+   gls:   CONTROL-SWEEP BAD SHOWN (A2 fast: 32 bad points at leads 400 to 550 ps, 2088 points running, 2088 points halted, 0 void)
+   violations: 419 judged runs, 6247 violations reported and allowed on 30 flop and check pairs, 1 runs failed
+   gls: 23 passed, 0 failed, logs in build/gls/logs
+
+The status sweep of A2 showed its band as in release 2.0 (304 and 96 bad
+points inside it). The control sweep figures of the section above are those
+of this run.
+
 Not checked
 -----------
 
@@ -272,6 +504,9 @@ Not checked
 - In the simulation with delays, ``reset_core`` at seed 109 at slow puts an
   unknown on ``ring_dout`` through the flop model's scan-data check, the
   listed ``gls_scan_data_model``.
-- The held-off spare clock gate of ``core_clk`` stands 279 um from its own
-  tie-low cell after placement. A metal-only change that opens it takes the
-  nearest tie-high net, 80 um away (``doc/spare_cells.rst``).
+- The control sweeps drive only ``ring_rst_n``; ``core_rst_n`` reaches the
+  control synchronizers through the same input and is not swept against a
+  control word. ``make control-window`` holds back only the clears of
+  ``ctrl_valid_q`` and ``ctrl_run_q``, by one lag of 0.6 ns.
+- How a control synchronizer's ``reset_q`` settles when its own stage falls
+  inside its window is outside the simulation's model.
