@@ -524,12 +524,12 @@ The core is either running or halted. Out of reset it is halted. While
 halted, nothing issues, fetch is idle and every operation already issued
 completes. A ``HALT`` in slot 3 halts the core after the three bundles behind
 it have issued. A ring word with ``RUN`` = 0 halts a running core at once:
-the bundles not yet issued are discarded, and issued ones complete. Such a
-word stops issue in the cycle after the ``core_clk`` edge at which the core
-takes it, and its ``CLEAR`` and ``SAT_CLEAR`` act at the end of that same
-cycle. A ring word with ``RUN`` = 1 starts a halted core at ``START``, with
-both loop levels inactive. It is ignored while the core runs or still issues
-the bundles behind a ``HALT``. While an AXI burst to IMEM is open, the start
+the bundles not yet issued are discarded, and issued ones complete. In the
+cycle after the ``core_clk`` edge at which the core takes such a word, one
+more bundle issues and the word's ``CLEAR`` and ``SAT_CLEAR`` act at its end.
+Issue stops from the next cycle. A ring word with ``RUN`` = 1 starts a halted
+core at ``START``, with both loop levels inactive. It is ignored while the core
+runs or still issues the bundles behind a ``HALT``. While an AXI burst to IMEM is open, the start
 waits (``RUN_PENDING``) and no new IMEM address is accepted. A waiting start
 goes in the cycle after the handshake of the burst's write response or last
 read beat. A word with ``RUN`` = 0 cancels a waiting start. ``HALTED`` rises
