@@ -224,7 +224,8 @@ scan-check: $(CHECK_NETLIST) checks/scan_shift.py checks/scan_shift_tb.sv $(CLOC
 
 OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival skew-window \
   skew-window-bad-sync skew-window-bad-enable status-reset status-reset-bad-sync imem-reads imem-reads-bad \
-  control-window control-window-bad control-window-released tieoffs pins-check
+  control-window control-window-bad control-window-released core-reset-ring-stopped \
+  core-reset-ring-stopped-released tieoffs pins-check
 
 own-checks:
 	@passed=0; failed=0; \
@@ -303,6 +304,7 @@ include tools/gls.mk
 include checks/skew_window.mk
 include checks/own_tests.mk
 include checks/control_window.mk
+include checks/core_reset_ring_stopped.mk
 include gls/gls.mk
 include gls/reset_window.mk
 include flow/tieoffs.mk

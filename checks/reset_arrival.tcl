@@ -34,23 +34,22 @@ set_propagated_clock [all_clocks]
 # Reset nets and the registers that R2-1, R2-2 and R10-1 name
 # Each row: row of the design review, net, source registers, sink pin, how
 # the assertion arrives, and the registers that must be among the sinks. The
-# status link resets are asserted from the ports through the clear arc of
-# their synchronizer's last stage. The control resets and the core reset are
-# asserted by a register on their clock. The memory enables have no clear
+# link resets, which also clear the ring end of the control handshake, are
+# asserted from the ports through the clear arc of their synchronizer's last
+# stage. The core end's control reset and the core reset are asserted by a
+# register on their clock. The memory enables have no clear
 # pin and are cleared through D by the early reset, two edges ahead of the
 # rest of the core.
 set groups {
   R2-1 ring_link_reset {u_ring.u_ring_link_reset.reset_q*} RESET_B port {
     u_ring.status_taken_q u_ring.status_strobe_q u_ring.status_seen_q
     u_ring.u_status_req_sync.meta u_ring.u_status_req_sync.stable
+    u_ring.control_req_q u_ring.control_pending_q
+    u_ring.u_control_ack_sync.meta u_ring.u_control_ack_sync.stable
   }
   R2-1 core_link_reset {u_ring.u_core_link_reset.reset_q*} RESET_B port {
     u_ring.status_req_q
     u_ring.u_status_ack_sync.meta u_ring.u_status_ack_sync.stable
-  }
-  R10-1 ring_control_reset {u_ring.u_ring_control_reset.reset_q*} RESET_B clock {
-    u_ring.control_req_q u_ring.control_pending_q
-    u_ring.u_control_ack_sync.meta u_ring.u_control_ack_sync.stable
   }
   R10-1 core_control_reset {u_ring.u_core_control_reset.reset_q*} RESET_B clock {
     u_ring.control_seen_q u_ring.ctrl_valid_q u_ring.ctrl_run_q u_ring.ctrl_clear_q

@@ -36,13 +36,11 @@ module exu_ring (
   logic                    ring_reset_n;
   logic                    ring_link_reset_n;
   logic                    core_link_reset_n;
-  logic                    ring_control_reset_n;
   logic                    core_control_reset_n;
   logic                    link_reset_in_n;
   logic                    unused_ring_early_n;
   logic                    unused_ring_link_early_n;
   logic                    unused_core_link_early_n;
-  logic                    unused_ring_control_early_n;
   logic                    unused_core_control_early_n;
 
   logic [7:0]              chain_q [4];
@@ -114,20 +112,14 @@ module exu_ring (
     .rst_n     (core_link_reset_n)
   );
 
-  // The control handshake's ends take the same assertion one edge later, each
-  // at the first edge of its own clock that sees it. One register in each
-  // clock decides that edge, so the assertion never changes, between edges,
-  // a signal that the running core or ring takes. A word that reached the
-  // core end before that edge is taken whole; a word loaded at that edge is
-  // cleared before the core acts on it.
-  exu_reset_sync #(.SYNC_ASSERT(1'b0), .SAMPLE_ASSERT(1'b1)) u_ring_control_reset (
-    .clk       (ring_clk),
-    .rst_in_n  (link_reset_in_n),
-    .scan_mode (scan_mode),
-    .early_n   (unused_ring_control_early_n),
-    .rst_n     (ring_control_reset_n)
-  );
-
+  // The core end of the control handshake takes the same assertion one edge
+  // later, at the first core_clk edge that sees it. One register decides that
+  // edge, so the assertion never changes, between edges, a signal that the
+  // running core takes. A word that reached the core end before that edge is
+  // taken whole; a word loaded at that edge is cleared before the core acts
+  // on it. The ring end is cleared at once by the ring link reset, with
+  // ring_clk stopped too, so that no reset leaves a toggle behind that the
+  // core end, released in core_clk alone, would take as a new word.
   exu_reset_sync #(.SYNC_ASSERT(1'b0), .SAMPLE_ASSERT(1'b1)) u_core_control_reset (
     .clk       (core_clk),
     .rst_in_n  (link_reset_in_n),
@@ -177,7 +169,7 @@ module exu_ring (
   // Send control, merging updates made while a word is in transit
   exu_sync u_control_ack_sync (
     .clk   (ring_clk),
-    .rst_n (ring_control_reset_n),
+    .rst_n (ring_link_reset_n),
     .d     (control_seen_q),
     .q     (control_ack_sync)
   );
@@ -186,8 +178,8 @@ module exu_ring (
   assign control_send_new     = ring_update && control_idle;
   assign control_send_pending = control_pending_q && control_idle && !ring_update;
 
-  always_ff @(posedge ring_clk or negedge ring_control_reset_n) begin
-    if (!ring_control_reset_n) begin
+  always_ff @(posedge ring_clk or negedge ring_link_reset_n) begin
+    if (!ring_link_reset_n) begin
       control_req_q     <= 1'b0;
       control_pending_q <= 1'b0;
     end else begin
@@ -200,6 +192,10 @@ module exu_ring (
     end
   end
 
+  // The core end reads the held word only where a toggle has arrived, and
+  // every toggle loads it at its own edge. While the ring link reset holds
+  // the ring end, no toggle leaves, so a load that the clear disturbs there
+  // is never acted on.
   always_ff @(posedge ring_clk) begin
     if (control_send_new) begin
       {control_hold_spare_q, control_hold_q} <= chain_control;

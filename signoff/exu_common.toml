@@ -48,16 +48,16 @@ reason = "held control and status words, taken in the receiving clock only when 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.*", "u_ring.u_core_link_reset.*", "u_ring.u_ring_link_reset.*", "u_ring.u_core_control_reset.*", "u_ring.u_ring_control_reset.*"]
+to = ["u_core_reset.*", "u_ring.u_core_link_reset.*", "u_ring.u_ring_link_reset.*", "u_ring.u_core_control_reset.*"]
 modes = ["func", "func122"]
-reason = "released through exu_reset_sync in each clock. In core_clk the core reset is sampled and asserted by registers, so it changes nothing between edges. The control handshake's synchronizers in core_clk and ring_clk hold the assertion and clear every control register just after one edge of their own clock, so no control register or word changes between edges. The status link resets clear the status handshake at once, and the only registers left uncleared that take those cleared flops are the two status clock gates, whose latch decides for a whole word (ring_status_q and status_hold_q load whole or keep their word)"
+reason = "released through exu_reset_sync in each clock. In core_clk the core reset is sampled and asserted by registers, so it changes nothing between edges, and the control handshake's core-end synchronizer holds the assertion and clears every core-end control register just after one edge, so no control register or word that the core takes changes between edges. The status link resets clear the status handshake at once, and the only registers left uncleared that take those cleared flops are the two status clock gates, whose latch decides for a whole word (ring_status_q and status_hold_q load whole or keep their word). In ring_clk the ring link reset clears the control handshake's ring end at once, with ring_clk stopped too; the only register left uncleared that takes it is control_hold_q, whose load enable it may change, and a held word is read only where a toggle has arrived, no toggle leaves while the ring end is held, and every toggle reloads control_hold_q at its own edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring.u_ring_reset.*", "u_ring.u_core_link_reset.*", "u_ring.u_ring_link_reset.*", "u_ring.u_core_control_reset.*", "u_ring.u_ring_control_reset.*"]
+to = ["u_ring.u_ring_reset.*", "u_ring.u_core_link_reset.*", "u_ring.u_ring_link_reset.*", "u_ring.u_core_control_reset.*"]
 modes = ["func", "func122"]
-reason = "released through exu_reset_sync in each clock. In ring_clk the ring reset clears the chain, the control bytes and ring_status_q at once; the only register that it leaves uncleared and that takes them is control_hold_q, whose load at an edge during the assertion comes with a toggle that the core end, cleared by then, never takes. In core_clk and ring_clk the control handshake's synchronizers clear every control register just after one edge of their own clock, and the status link resets reach only the two status clock gates' latches, as for core_rst_n"
+reason = "released through exu_reset_sync in each clock. In ring_clk the ring reset clears the chain, the control bytes and ring_status_q at once, and the ring link reset clears the control handshake's ring end at once; the only register that they leave uncleared and that takes them is control_hold_q, which is read only where a toggle has arrived, while no toggle leaves during the assertion and every toggle reloads it at its own edge. In core_clk the control handshake's core-end synchronizer clears every core-end control register just after one edge, and the status link resets reach only the two status clock gates' latches, as for core_rst_n"
 
 [[crossing]]
 scheme = "other"
