@@ -26,7 +26,10 @@ release 1.5 and zero-delay runs of the bench on scratch copies of A2's RTL
 with one revision B0 change each, added cases R9-1 to R9-6. A reading of
 the resets of revision B0's control handshake against the rule that either
 reset may be asserted at any time, with a simulation of the released RTL in
-which one clear of the core end was held back, added case R10-1. Each row
+which one clear of the core end was held back, added case R10-1. A reading
+of both handshakes' resets against each reset's minimum length, with
+``ring_clk`` stopped or slow, and a simulation of release 2.1's RTL, added
+case R11-1. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row is closed only when that test or run exists and passes.
 
@@ -409,7 +412,13 @@ covers it. A row is closed only when that test or run exists and passes.
    * - R10-1
      - ``ring_rst_n`` falls 0.3 ns before the ``core_clk`` edge at which the core acts on a control word. The link reset clears ``ctrl_valid_q`` and the word registers up to 1.12 ns apart at slow, and their loads take the cleared values along paths of different delay, so that edge sees part of a word: a running core sent ``RUN`` = 1 and ``CLEAR`` = 1 halts, and a halted core sent ``RUN`` = 1 and ``START`` = 0x155 starts at bundle 0
      - serious
-     - each end of the control handshake has a reset synchronizer whose stages hold the assertion and whose last register, with no clear, takes it at the first edge of its own clock, so that the control registers are cleared just after one edge. The status handshake keeps A2's link resets, and the crossing entries of both reset inputs give the reason for each clock
+     - the core end of the control handshake has a reset synchronizer whose stages hold the assertion and whose last register, with no clear, takes it at the first ``core_clk`` edge, so that the core end's registers are cleared just after one edge. The ring end (R11-1) and the status handshake keep A2's link resets, and the crossing entries of both reset inputs give the reason for each clock
      - ``make control-window`` (the lead of ``ring_rst_n`` swept in 50 ps steps across the edge that takes a word, one clear of the core end held 0.6 ns, core running and halted), which fails on the released RTL and on ``make control-window-bad``; ``make b0-control-sweep`` with delays at slow and fast, with ``make a2-control-sweep`` as the bad input; ``make reset-arrival``, in which the cleared outputs reach their loads within the period
+     - closed
+   * - R11-1
+     - ``ring_clk`` is stopped low after a word with ``RUN`` = 1 has run a program to its ``HALT``, and ``core_rst_n`` is held low for 8 ``core_clk`` cycles. A ring end that takes the assertion only at a ``ring_clk`` edge keeps ``control_req_q`` at 1, and the core end, cleared and released in ``core_clk`` alone, takes the last word again: the core starts at ``START`` with no ``ring_update``, and once more when ``ring_clk`` returns. A 5 MHz ``ring_clk`` does the same for a reset that falls between its edges
+     - serious
+     - the ring end of the control handshake is cleared at once by the ring link reset, with ``ring_clk`` stopped too. Only the core end takes the assertion at an edge (R10-1). A load of ``control_hold_q`` that the clear disturbs is never acted on, because no toggle leaves while the ring end is held and every toggle reloads it
+     - ``make core-reset-ring-stopped`` (core halted and running, ``ring_clk`` stopped through core resets of 8 to 16 cycles and checked for 200 cycles after the release and after ``ring_clk`` returns, and a 5 MHz ``ring_clk``), which fails on release 2.1's RTL (``make core-reset-ring-stopped-released``); ``make control-window`` and ``make b0-control-sweep`` still pass
      - closed
 

@@ -1178,13 +1178,14 @@ Control at a reset
 ~~~~~~~~~~~~~~~~~~
 
 Either port still clears both ends of the control handshake, and each end is
-still released at the third edge of its own clock after the port rises. Each
-end now takes the assertion at the first edge of its own clock after the
-port falls, or, with that clock stopped, at its first edge after it returns.
-A reset synchronizer at each end holds the assertion at once, and its last
+still released at the third edge of its own clock after the port rises. The
+ring end is cleared at once, as in revision A2, with ``ring_clk`` stopped
+too. The core end now takes the assertion at the first ``core_clk`` edge
+after the port falls, or, with ``core_clk`` stopped, at its first edge after
+it returns. A reset synchronizer holds the assertion at once, and its last
 register, which has no clear, takes it at that edge, so that every control
-register of that end is cleared just after one edge. No edge therefore sees
-a control word partly cleared:
+register of the core end is cleared just after one edge. No edge therefore
+sees a control word partly cleared:
 
 - a word that the core end took before that edge acts whole at it,
 - a word that the core end takes at that edge is cleared before the core
@@ -1193,7 +1194,10 @@ a control word partly cleared:
 A ring reset thus leaves a running core running, and leaves a halted core
 either halted or started at ``START``, whatever the lead of ``ring_rst_n``
 before the edge at which the core acts on a word. The same holds at a core
-reset up to the edge at which the core's own reset takes effect.
+reset up to the edge at which the core's own reset takes effect. After a
+core reset the core stays halted until the next ``ring_update`` with ``RUN``
+= 1, whether ``ring_clk`` runs, runs slowly or is stopped during and after
+the reset.
 
 IMEM reads
 ~~~~~~~~~~

@@ -170,10 +170,11 @@ the Aalborg-EXU interface, Resets, for the lengths). The ring reset is
 asserted at once and released in the ring clock. Either reset clears both
 ends of both handshakes. The status handshake's ends are cleared at once,
 and its word is loaded through a clock gate whose latch decides for the whole
-word. Each end of the control handshake takes the assertion from a reset
+word. The ring end of the control handshake is cleared at once, with
+``ring_clk`` stopped too. The core end takes the assertion from a reset
 synchronizer whose last register has no clear, so that its registers are
-cleared just after an edge of their own clock and never change between
-edges while the other logic of that clock runs.
+cleared just after a ``core_clk`` edge and never change between edges while
+the core runs.
 
 Every flip-flop is scanned, on eight chains stitched by location after the
 first global placement. Chains 0 to 6 hold ``core_clk`` flops and chain 7
@@ -391,12 +392,13 @@ changes:
    gcell column at each bank column's inner edge is kept for the banks' own
    pins. The pins are placed on A2's shapes from a committed list, so that
    no RTL change can move them.
-7. Control at a reset. Each end of the control handshake is cleared by a
-   reset synchronizer of its own, whose last register has no clear and
-   takes the assertion at the first edge of its clock. The core then acts
+7. Control at a reset. The core end of the control handshake is cleared by
+   a reset synchronizer of its own, whose last register has no clear and
+   takes the assertion at the first ``core_clk`` edge. The core then acts
    on a control word whole or not at all, whatever the lead of either reset
-   before the edge that takes the word, while the release and the status
-   handshake stay as in A2.
+   before the edge that takes the word. The ring end, the release and the
+   status handshake stay as in A2, so that a core reset leaves the core
+   halted whatever ``ring_clk`` does.
 
 B0 meets every target above, and its workload power in ``func122`` at
 typical is at most 24.0 mW, against A2's 30.31 mW in release 1.5. The power
