@@ -359,10 +359,10 @@ To annotate the block in a chip-level simulation:
    model's BIST clock path has no Liberty arc and keeps its default. That
    clock is tied low in every macro.
 4. Turn off the timing checks, not the delays, of the cells in
-   ``exempt.txt`` (21 in revision B0, 14 in the A revisions). They are the
+   ``exempt.txt`` (18 in revision B0, 14 in the A revisions). They are the
    first stages of the synchronizers, the flops of the reset synchronizers
    whose clear comes straight from a reset port and, in B0, the last flop of
-   each control reset synchronizer, which has no clear and takes its own
+   the control reset synchronizer, which has no clear and takes its own
    stages' assertion at an edge, and the clock gate of the ring's status
    word, whose latch decides at one edge whether the word loads. Each can see
    its data or its clear change inside its window, which the next stage or

@@ -8,7 +8,7 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from resets import BUFFER, CLEAR_PIN, RESET_PORTS, SCOPE, Netlist, clear_of, clear_source, escaped, trace  # noqa: E402
+from resets import BUFFER, CLEAR_PIN, INVERTER, RESET_PORTS, SCOPE, Netlist, clear_of, clear_source, escaped, trace  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CROSSINGS = ROOT / "signoff/exu_common.toml"
@@ -33,15 +33,26 @@ def flop_of(netlist, register):
 def buffered_source(netlist, net):
     """The port or cell output behind a net through buffers only, and the buffers"""
     steps = []
+    inverters = []
     while True:
         source = netlist.driver.get(net)
         if source is None or source[0] == "port":
-            return source, steps
+            break
         name, _ = source
-        if not BUFFER.match(netlist.master(name)):
-            return source, steps
-        steps.append(netlist.master(name).replace("sg13g2_", ""))
+        master = netlist.master(name)
+        if not (BUFFER.match(master) or INVERTER.match(master)):
+            break
+        if INVERTER.match(master):
+            inverters.append((len(steps), source))
+        steps.append(master.replace("sg13g2_", ""))
         net = netlist.pin_net(name, "A")
+
+    # Timing repair may buffer a net with a pair of inverters. An odd count
+    # inverts, so the path then counts as logic from its first inverter.
+    if len(inverters) % 2:
+        position, source = inverters[0]
+        return source, steps[:position]
+    return source, steps
 
 
 def has_no_clear(netlist, name, memo):
