@@ -368,14 +368,18 @@ To annotate the block in a chip-level simulation:
    its data or its clear change inside its window, which the next stage or
    the flops that it clears all together resolve. Holding each one's ``notifier`` at a constant
    serves.
+5. In a functional simulation, with ``scan_en`` held at 0, leave out the
+   scan flops' checks on ``SCD``. The kit's flop model checks that pin in
+   every mode, and its notifier then turns the flop unknown. When a reset
+   is asserted, a flop whose scan source is a cleared flop can therefore go
+   unknown in simulation although the silicon takes ``D``. The project's
+   ``_func.sdf`` copy (``gls/scan_data_sdf.py``) drops exactly the four
+   ``SCD`` checks of each scan flop and keeps the rest. Scan simulations
+   keep them.
 
-The kit's flop models check the scan data pin even while scan is disabled,
-and their notifier then turns the flop unknown. When a reset is asserted, a
-flop next to a cleared flop on a chain can therefore go unknown for a cycle
-in simulation, although the silicon keeps its value. A flop whose clear is
-tied high settles from unknown after power-up through its buffers and can
-report a recovery violation at the first clock edge before any reset is
-released.
+A flop whose clear is tied high settles from unknown after power-up through
+its buffers and can report a recovery violation at the first clock edge
+before any reset is released.
 
 Hand-off views
 --------------

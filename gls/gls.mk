@@ -50,7 +50,16 @@ $(foreach corner,$(GLS_CORNERS),$(GLS_SDF)/exu_$(corner)_sim.sdf): %_sim.sdf: %.
 	python3 gls/sram_sdf.py --sdf $< --out $@ > $*_sim.log 2>&1 || { tail -5 $*_sim.log; exit 1; }
 	@tail -1 $*_sim.log
 
-sdf: $(foreach corner,$(GLS_CORNERS),$(GLS_SDF)/exu_$(corner).sdf $(GLS_SDF)/exu_$(corner)_sim.sdf)
+# Runs with scan_en held at 0 read a copy without the scan flops' SCD checks.
+# The chip's flop then takes D whatever SCD does, while the kit's model checks
+# SCD in every mode and would turn the flop unknown where a reset clears its
+# scan source next to an edge. Scan runs keep those checks.
+$(foreach corner,$(GLS_CORNERS),$(GLS_SDF)/exu_$(corner)_func.sdf): %_func.sdf: %_sim.sdf gls/scan_data_sdf.py
+	python3 gls/scan_data_sdf.py --sdf $< --out $@ > $*_func.log 2>&1 || { tail -5 $*_func.log; exit 1; }
+	@tail -2 $*_func.log | head -1
+
+sdf: $(foreach corner,$(GLS_CORNERS),$(GLS_SDF)/exu_$(corner).sdf $(GLS_SDF)/exu_$(corner)_sim.sdf \
+  $(GLS_SDF)/exu_$(corner)_func.sdf)
 
 # SDF against timing without margins, on the worst setup path at slow and
 # the worst hold path at fast
@@ -74,7 +83,8 @@ GLS_VIEW_fast := fast_1p32V_m40C
 GLS_JOBS := 4
 GLS_PENDING := tb/pending
 GLS_HARNESS := gls/exempt.py gls/exempt.txt gls/resets.py gls/judge.py
-gls_sdf = $(GLS_SDF)/exu_$(GLS_VIEW_$(1))_sim.sdf
+gls_sdf = $(GLS_SDF)/exu_$(GLS_VIEW_$(1))_func.sdf
+gls_scan_sdf = $(GLS_SDF)/exu_$(GLS_VIEW_$(1))_sim.sdf
 gls_ports = $(GLS_SDF)/exu_$(GLS_VIEW_$(1))_ports.txt
 
 # The exemption and reset harness for a bench top other than exu_tb:
@@ -128,7 +138,7 @@ gls-seeds-$(1): sdf bench-src gls/bench_gls.py gls/points.py gls/x_monitor.sv gl
 gls-scan-$(1): sdf gls/scan_gls.py gls/sdf_delays.py gls/sdf_paths.tcl checks/scan_shift.py checks/scan_shift_tb.sv \
   $(GLS_HARNESS)
 	$(call gls_harness,$(GLS_DIR)/b0/scan_$(1),exu_scan_shift_tb,$(GLS_NETLIST),gls/exempt.txt)
-	python3 gls/scan_gls.py --netlist $(GLS_NETLIST) --sdf $(call gls_sdf,$(1)) \
+	python3 gls/scan_gls.py --netlist $(GLS_NETLIST) --sdf $(call gls_scan_sdf,$(1)) \
 	  --timing-sdf $(GLS_SDF)/exu_$(GLS_VIEW_$(1)).sdf --corner $(1) --out $(GLS_DIR)/b0/scan_$(1) \
 	  --threads $(GLS_THREADS) --harness $(GLS_DIR)/b0/scan_$(1)/harness/exempt_harness.sv \
 	  --harness $(GLS_DIR)/b0/scan_$(1)/harness/resets_harness.sv
@@ -171,7 +181,7 @@ gls-bad-setup: sdf gls/setup_fault.py gls/sdf_delays.py gls/sdf_paths.tcl gls/se
 # The clock of one scan flop later than its hold margin in the fast SDF
 gls-bad-hold: sdf gls/hold_fault.py gls/scan_gls.py
 	mkdir -p $(GLS_DIR)/bad_hold
-	python3 gls/hold_fault.py --netlist $(GLS_NETLIST) --sdf $(call gls_sdf,fast) \
+	python3 gls/hold_fault.py --netlist $(GLS_NETLIST) --sdf $(call gls_scan_sdf,fast) \
 	  --out $(GLS_DIR)/bad_hold/exu_fast_1p32V_m40C_late_clock.sdf
 	python3 gls/scan_gls.py --netlist $(GLS_NETLIST) --sdf $(GLS_DIR)/bad_hold/exu_fast_1p32V_m40C_late_clock.sdf \
 	  --corner fast --out $(GLS_DIR)/bad_hold/scan --threads $(GLS_THREADS)

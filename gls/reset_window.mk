@@ -22,10 +22,14 @@ A2_BAND_fast := 992:1546
 $(A2_NETLIST) $(A2_SDF_FILES): | r15-src
 	$(MAKE) -C $(R15_DIR) a2-sdf
 
+# B0 is swept on the copy without SCD checks, A2 on release 1.5's SDF
+SWEEP_SDF_B0 := func
+SWEEP_SDF_A2 := sim
+
 # One corner's sweep: $(1) revision, $(2) corner, $(3) netlist, $(4) SDF
 # folder, $(5) harness folder, $(6) exemption list, $(7) further options
 status_sweep = python3 gls/status_sweep.py --revision $(1) --corner $(2) --netlist $(3) \
-  --sdf $(4)/exu_$(GLS_VIEW_$(2))_sim.sdf --ports $(4)/exu_$(GLS_VIEW_$(2))_ports.txt \
+  --sdf $(4)/exu_$(GLS_VIEW_$(2))_$(SWEEP_SDF_$(1)).sdf --ports $(4)/exu_$(GLS_VIEW_$(2))_ports.txt \
   --exempt $(6) --harness $(5)/harness/exempt_harness.sv --tables $(5)/harness \
   --jobs $(STATUS_SWEEP_JOBS) --simulate "$(GLS_SIM)" --out $(5)/$(2) $(7)
 
@@ -68,7 +72,7 @@ LATE_CLEAR_DIR := $(GLS_DIR)/bad_sweep_late_clear
 b0-status-sweep-late-clear: sdf gls/status_sweep.py gls/status_sweep_tb.sv gls/status_fault.py $(GLS_HARNESS)
 	$(call gls_harness,$(LATE_CLEAR_DIR),exu_status_sweep_tb,$(GLS_NETLIST),gls/exempt.txt)
 	python3 gls/status_fault.py late-clear --netlist $(GLS_NETLIST) --sdf $(call gls_sdf,fast) --ns 4 \
-	  --out $(LATE_CLEAR_DIR)/exu_fast_1p32V_m40C_sim.sdf
+	  --out $(LATE_CLEAR_DIR)/exu_fast_1p32V_m40C_func.sdf
 	cp $(call gls_ports,fast) $(LATE_CLEAR_DIR)/
 	$(call status_sweep,B0,fast,$(GLS_NETLIST),$(LATE_CLEAR_DIR),$(LATE_CLEAR_DIR),gls/exempt.txt,\
 	  --leads=3000:6000:50 --phases 8 --partial)
@@ -89,7 +93,7 @@ A2_CONTROL_SWEEP_DIR := $(GLS_DIR)/a2/control_sweep
 # One corner's sweep: $(1) revision, $(2) corner, $(3) netlist, $(4) SDF
 # folder, $(5) harness folder, $(6) exemption list, $(7) further options
 control_sweep = python3 gls/control_sweep.py --revision $(1) --corner $(2) --netlist $(3) \
-  --sdf $(4)/exu_$(GLS_VIEW_$(2))_sim.sdf --ports $(4)/exu_$(GLS_VIEW_$(2))_ports.txt \
+  --sdf $(4)/exu_$(GLS_VIEW_$(2))_$(SWEEP_SDF_$(1)).sdf --ports $(4)/exu_$(GLS_VIEW_$(2))_ports.txt \
   --exempt $(6) --harness $(5)/harness/exempt_harness.sv --tables $(5)/harness \
   --leads=$(CONTROL_SWEEP_LEADS) --phases $(CONTROL_SWEEP_PHASES) \
   --jobs $(CONTROL_SWEEP_JOBS) --simulate "$(GLS_SIM)" --out $(5)/$(2) $(7)
