@@ -182,3 +182,35 @@ can move the result to another placement of that spread. Sign-off's drop
 check was not run on the new grid, and its figures rest on OpenROAD's
 estimate above. The X channel mouth's corner gcell still reaches its four
 tracks in some placements without going over.
+
+The RTL with the ring end cleared at once (commit 9cdde11)
+-----------------------------------------------------------
+
+That RTL moved the flow's seed to such a placement. The placement stage
+routes with no overflow, but the route stage's first global route leaves
+one track at the partial gcell column beside IMEM1's top west corner, and
+the router accepts it as an edge with free tracks beside it::
+
+   violation type: Vertical congestion
+           srcs: net:_00480_ net:net3001 net:net3005 net:net5768 net:u_axi.return_left_q\[1\] net:u_fetch.bundle_q\[12\] net:u_fetch.bundle_q\[26\]
+           comment: capacity:6 usage:7 congestion:1
+           bbox = (482.4000, 950.4000) - (489.6000, 957.6000) on Layer -
+
+The incremental update after the repairs stored no congestion markers, and
+detailed routing ended with no violation. The route guides show the cause:
+at y = 957.6 um the west canyon's columns carry 13 wires each on Metal2 and
+on Metal4, 236 in all against 228 in release 2.1, so the canyon is full
+where IMEM1 ends, and the nets that leave the IMEM0 channel's west end for
+the south (the fetch bundle register's outputs among them) take the partial
+column beside the macro.
+
+Two changes were tried in a scratch build and not kept. Keeping that
+partial column off Metal2 and Metal4 along both IMEM macros, as beside the
+bank columns, left its capacity at 4 and the overflow at one track: the
+router does not cut that column below 4 tracks, not even with an
+adjustment of 1.0 on both layers. Opening the canyons' Metal2 to every track
+on top of that gave two tracks in the same column, and the clock tree
+stage's global route then routed the upper layers off their tracks. Closing three
+columns at the IMEM edge, or blocking the partial column for wires, ended
+at 0 only by routing off the tracks. The layout of 9cdde11 is kept, with the
+one track listed as open.

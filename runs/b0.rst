@@ -195,6 +195,54 @@ decision lies where ``u_core_control_reset.reset_q`` takes the assertion at
 the edge before E1 or at E1, and the simulation takes one of the two there
 (``runs/gate-sim.rst``).
 
+Core reset with ring_clk stopped
+--------------------------------
+
+In release 2.1 the ring end of the control handshake (``control_req_q``,
+``control_pending_q`` and ``u_control_ack_sync``) took a reset's assertion
+only at a ``ring_clk`` edge, through ``u_ring_control_reset``. The core end
+is cleared and released in ``core_clk`` alone. A core reset of the minimum
+length with ``ring_clk`` stopped, or falling between two edges of a 5 MHz
+``ring_clk``, therefore left ``control_req_q`` at 1 against a cleared
+``control_seen_q``, and the core end took the last word again after the
+release: a halted core started at ``START`` and ran its program with no
+``ring_update``, and once more when ``ring_clk`` returned and the ring end
+cleared (review case R11-1).
+
+Commit 9cdde11 puts the ring end back on the ring link reset, which asserts
+at once with ``ring_clk`` stopped too, as in release 2.0, and removes
+``u_ring_control_reset``. The core end keeps its synchronizer that asserts
+at a ``core_clk`` edge (R10-1). The only ring register that takes the
+cleared flops without being cleared is ``control_hold_q``, through its load
+enable; the core end reads it only where a toggle has arrived, and every
+toggle reloads it. The status handshake was already cleared at once at both
+ends, so no other end takes a reset only at an edge of a clock that may
+stop.
+
+``make core-reset-ring-stopped`` checks 15 points at the ports: a halted
+core (``OUT`` of 0x77, then ``HALT``) with ``ring_clk`` stopped low and a
+core reset of 8, 11 or 16 cycles starting 5, 13 or 25 cycles after the stop;
+a running loop with a reset of 8 cycles; and a 5 MHz ``ring_clk`` with a
+reset of 8 cycles between two of its edges. Each point watches ``m_axis``
+and IMEM writes over AXI (answered ``SLVERR`` while the core runs) for 240
+cycles after the release and again after ``ring_clk`` returns, then reads
+the status word through the ring (``HALTED`` = 1, ``PC`` = 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - release 2.1, commit decb394 (``make core-reset-ring-stopped-released``)
+     - 15 of 15 points fail; first: ``m_axis_tvalid`` rose with 0x00000077 15 ``core_clk`` edges after the release, with ``ring_clk`` stopped
+   * - commit 9cdde11
+     - 15 of 15 pass
+
+On the same RTL ``make control-window`` passed its 2,082 points and the bad
+runs still failed at 48; the fault patch and the ``equiv-a2`` patch now
+touch only the core end, and ``make equiv-a2`` passed with six differences
+left out. The locked bench passed 12 of 12.
+
 IMEM reads and clock gating
 ---------------------------
 
