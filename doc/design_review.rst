@@ -407,7 +407,7 @@ covers it. A row is closed only when that test or run exists and passes.
      - The worst ``func122`` path starts at an ungated decode flop with 0.088 ns of common-path credit, which a gate at the decode group's root would reduce
      - moderate
      - the decode group stays on the free clock
-     - sign-off's timing of B0: the worst register-to-register ``func122`` path still starts at ``u_decode.slot_data``, +0.621 ns at slow in release 2.1 (``runs/b0.rst``)
+     - sign-off's timing of B0: the worst ``func122`` path still starts at ``u_decode.slot_data``, +0.165 ns at slow in release 2.2 (``runs/b0.rst``)
      - closed
    * - R10-1
      - ``ring_rst_n`` falls 0.3 ns before the ``core_clk`` edge at which the core acts on a control word. The link reset clears ``ctrl_valid_q`` and the word registers up to 1.12 ns apart at slow, and their loads take the cleared values along paths of different delay, so that edge sees part of a word: a running core sent ``RUN`` = 1 and ``CLEAR`` = 1 halts, and a halted core sent ``RUN`` = 1 and ``START`` = 0x155 starts at bundle 0
@@ -419,6 +419,6 @@ covers it. A row is closed only when that test or run exists and passes.
      - ``ring_clk`` is stopped low after a word with ``RUN`` = 1 has run a program to its ``HALT``, and ``core_rst_n`` is held low for 8 ``core_clk`` cycles. A ring end that takes the assertion only at a ``ring_clk`` edge keeps ``control_req_q`` at 1, and the core end, cleared and released in ``core_clk`` alone, takes the last word again: the core starts at ``START`` with no ``ring_update``, and once more when ``ring_clk`` returns. A 5 MHz ``ring_clk`` does the same for a reset that falls between its edges
      - serious
      - the ring end of the control handshake is cleared at once by the ring link reset, with ``ring_clk`` stopped too. Only the core end takes the assertion at an edge (R10-1). A load of ``control_hold_q`` that the clear disturbs is never acted on, because no toggle leaves while the ring end is held and every toggle reloads it
-     - ``make core-reset-ring-stopped`` (core halted and running, ``ring_clk`` stopped through core resets of 8 to 16 cycles and checked for 200 cycles after the release and after ``ring_clk`` returns, and a 5 MHz ``ring_clk``), which fails on release 2.1's RTL (``make core-reset-ring-stopped-released``); ``make control-window`` and ``make b0-control-sweep`` still pass
+     - ``make core-reset-ring-stopped`` (core halted and running, ``ring_clk`` stopped through core resets of 8 to 16 cycles and checked for 240 cycles after the release and after ``ring_clk`` returns, and a 5 MHz ``ring_clk``), which fails on release 2.1's RTL (``make core-reset-ring-stopped-released``); ``make control-window`` and ``make b0-control-sweep`` still pass
      - closed
 

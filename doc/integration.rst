@@ -93,11 +93,10 @@ Two things change in behaviour, neither visible to software:
 - IMEM is read only on the first fetch after a start and when the fetch
   address moves, so a one-bundle loop reads it once.
 
-B0 also gates more register groups, splits its tie nets and clears the last
-global-route overflow. At the workload in ``func122`` at typical it draws
-22.98 mW, against A2's 30.31 mW, and its static IR drop is 0.260% from the
-same feed points (release 2.1, with the power by group in the run record of
-revision B0). Budget the chip's supply for the lower figure
+B0 also gates more register groups and splits its tie nets. At the workload
+in ``func122`` at typical it draws 22.75 mW, against A2's 30.31 mW, and its
+static IR drop is 0.334% from the same feed points (release 2.2, with the
+power by group in the run record of revision B0). Budget the chip's supply for the lower figure
 only where the program, like the workload, spends its time in one-bundle
 loops or halted. The ring's status figures of the table above are A2's.
 

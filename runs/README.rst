@@ -356,6 +356,46 @@ the diagnosis and the fix that followed.
      - 0
      - 48.2%
      - ``b0.rst``, ``gate-sim.rst``
+   * - scratch build of B0 with the ring end cleared at once: the IMEM stack's edge column kept off Metal2 and Metal4, and the canyons' Metal2 opened to every track
+     - 9cdde11 with a changed flow, not kept
+     - GDS
+     - +1.028 (route stage estimate)
+     - 0
+     - +0.100
+     - 2 at the routing stage, beside IMEM1, and the tree stage's global route off its tracks
+     - 0
+     - 
+     - ``b0-overflow.rst``
+   * - B0 with the ring end cleared at once, working tree, figures recorded
+     - a35d246
+     - GDS, SIGNOFF PASS with ``--record``, own checks 19 of 19, first ``make gls`` 21 passed, 2 failed (status sweep on the model's scan-data check, a listed miss that passed)
+     - +0.707, +0.165 (``func122``)
+     - 0
+     - +0.070
+     - 0 at placement, 1 at the routing stage, at (482.4, 950.4)
+     - 0
+     - 48.0%
+     - ``b0.rst``, ``b0-overflow.rst``, ``gate-sim.rst``
+   * - clean clone of the recorded commit
+     - a35d246
+     - GDS, SIGNOFF PASS with ``--release``, own checks 19 of 19, layout byte for byte as the record run's
+     - +0.707, +0.165 (``func122``)
+     - 0
+     - +0.070
+     - 0 at placement, 1 at the routing stage
+     - 0
+     - 48.0%
+     - ``b0.rst``
+   * - release 2.2, clean clone, B0, then the simulation with delays and the hand-off
+     - 0c71909
+     - GDS, SIGNOFF PASS with ``--release``, own checks 19 of 19, ``make gls`` 23 of 23
+     - +0.707, +0.165 (``func122``)
+     - 0
+     - +0.070
+     - 0 at placement, 1 at the routing stage
+     - 0
+     - 48.0%
+     - ``b0.rst``, ``gate-sim.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

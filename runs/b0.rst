@@ -544,17 +544,119 @@ The status sweep of A2 showed its band as in release 2.0 (304 and 96 bad
 points inside it). The control sweep figures of the section above are those
 of this run.
 
+Release 2.2
+-----------
+
+Release 2.2 lays B0 out again with the ring end of the control handshake
+cleared at once (commit 9cdde11). Synthesis maps the RTL to 31,627 cells
+(31,617 as sign-off counts them), 350 fewer than release 2.1's 31,977. The
+RTL lost the three flops of ``u_ring_control_reset``, and the rest is the
+mapping's response to it. ``make signoff-exu
+SIGNOFF_FLAGS=--record`` in the working tree passed with the new figures,
+committed as ``runs/signoff.csv`` (commit a35d246). ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of a35d246 passed and rebuilt the
+same layout, and in a clean clone of 0c71909, which adds the SDF copy for
+the simulation with delays and the run records, with an empty build folder
+it rebuilt the layout byte for byte (``final.def`` 40914e5db6525ec0,
+``final.gds`` 6c47ee530c9e1f48, ``final.v`` a4e763856678d620) in 26 minutes
+and ended::
+
+   PASS  drc          3 of 3 items passed, 629 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 62 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+   own-checks: 19 passed, 0 failed
+   signoff: 3 passed, 0 failed
+
+Its own checks included::
+
+   CORE-RESET-RING-STOPPED PASS 15 of 15 points (halted core 9, running core 3, slow ring_clk 3)
+   core-reset-ring-stopped-released: PASS, the check failed on the RTL of decb394
+   CONTROL-WINDOW PASS (2082 points, running core kept running at 1041, halted core kept halted at 0 and started at 0x155 at 1041, late clear pending at E1 in 0, core end cleared at a core_clk edge 2082 times and between edges 0 times)
+   reset-arrival: cleared core_control_reset   19 cleared registers, worst load u_regfile.read_data[18]$_DFFE_PP_/D, slack 1.190 ns
+
+The last line is ``func122`` at slow. ``reset-arrival`` now times the ring
+end with the ring link reset, asserted from the ports, and passed. Figures
+against release 2.1, from sign-off's report and the placed design's check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.2
+   * - setup at slow, ``func`` / ``func122`` / ``shift``
+     - +1.086 / +0.544 / +3.769 ns
+     - +0.707 / +0.165 / +4.576 ns
+   * - worst ``func122`` path
+     - ``s_axi_arsize[1]`` to ``u_axi.target_q[1]``
+     - ``u_decode.slot_data[259]`` to ``u_bypass.g_slot[2].stage0[30]``
+   * - hold at fast, ``func`` / ``shift``
+     - +0.090 / +0.084 ns
+     - +0.075 / +0.070 ns
+   * - cells after synthesis, and without buffers and ties
+     - 31,977, 28,899
+     - 31,617, 28,795
+   * - cell area
+     - 624,754 um2
+     - 625,429 um2
+   * - utilization of the rows before spare cells, with the canyons
+     - 48.2%
+     - 48.0%
+   * - spare cells
+     - 3.05%, rows within 73 um
+     - 3.06%, rows within 75 um
+   * - global-route overflow, placement and routing stages
+     - 0 and 0
+     - 0 and 1 track (``b0-overflow.rst``)
+   * - tie cells
+     - 795, 5,770 um2
+     - 821, 5,958 um2, none with a buffer behind it
+   * - power at the workload, ``func122``, typical
+     - 22.98 mW
+     - 22.75 mW
+   * - static IR drop
+     - 0.260%
+     - 0.334%
+   * - port skew
+     - 0.100 ns
+     - 0.071 ns
+
+Power by group on the release build (``make power-groups``): 22.751 mW, of
+which the clock-tree buffers take 4.552 mW and other cells 2.539 mW. 3,712
+of 4,646 flops sit behind a clock gate.
+
+``make gls`` in the same checkout ran in 32 minutes and ended::
+
+   gls:   STATUS-SWEEP PASS (B0 slow: 12800 points, 0 bad, 0 void)
+   gls:   STATUS-SWEEP PASS (B0 fast: 12800 points, 0 bad, 0 void)
+   gls:   CONTROL-SWEEP PASS (B0 slow: 2088 points running, 2088 points halted, 0 bad, 0 void)
+   gls:   CONTROL-SWEEP PASS (B0 fast: 2088 points running, 2088 points halted, 0 bad, 0 void)
+   gls:   CONTROL-SWEEP BAD SHOWN (A2 slow: 88 bad points at leads 1300 to 1800 ps, 2088 points running, 2088 points halted, 0 void)
+   gls:   CONTROL-SWEEP BAD SHOWN (A2 fast: 32 bad points at leads 400 to 550 ps, 2088 points running, 2088 points halted, 0 void)
+   violations: 419 judged runs, 5135 violations reported and allowed on 23 flop and check pairs, 0 runs failed
+   gls: 23 passed, 0 failed, logs in build/gls/logs
+
+The halted core of B0's control sweep started at 0x155 up to a lead of
+7.70 ns (slow) and 7.95 ns (fast) and stayed halted from 7.75 and 8.00 ns.
+A2's status sweep showed its band as before (304 and 96 bad points inside
+it). ``make handoff`` then wrote ``build/handoff/B0``.
+
 Not checked
 -----------
 
 - The three reachable-state gates above are not proved against A2.
 - A metastable latch in the status gate is outside the simulation's model.
-- In the simulation with delays, ``reset_core`` at seed 109 at slow puts an
-  unknown on ``ring_dout`` through the flop model's scan-data check, the
-  listed ``gls_scan_data_model``.
 - The control sweeps drive only ``ring_rst_n``; ``core_rst_n`` reaches the
-  control synchronizers through the same input and is not swept against a
-  control word. ``make control-window`` holds back only the clears of
-  ``ctrl_valid_q`` and ``ctrl_run_q``, by one lag of 0.6 ns.
-- How a control synchronizer's ``reset_q`` settles when its own stage falls
-  inside its window is outside the simulation's model.
+  core end's control synchronizer through the same input and is not swept
+  against a control word with delays. ``make control-window`` holds back
+  only the clears of ``ctrl_valid_q`` and ``ctrl_run_q``, by one lag of
+  0.6 ns, and ``make core-reset-ring-stopped`` runs at zero delay.
+- That the core never acts on a load of ``control_hold_q`` that the ring
+  end's clear disturbs rests on the handshake and on the sweeps, in which
+  the judge allows those violations, not on a check of its own.
+- How the core end's control synchronizer's ``reset_q`` settles when its
+  own stage falls inside its window is outside the simulation's model.
+- The routing stage's one track of overflow beside IMEM1
+  (``b0-overflow.rst``).

@@ -18,8 +18,8 @@ revision B0. Revision B0, the current design, is a full-layer revision with
 the function, pins and outline of revision A2. It keeps the ring's status
 word whole through any core reset, acts on a control word whole or not at
 all whatever the lead of a reset, reads IMEM only when the bundle can have
-changed, gates more register groups, splits its tie nets and routes with no
-global-route overflow (`runs/b0.rst`, and the Revision B0 sections of
+changed, gates more register groups and splits its tie nets (`runs/b0.rst`,
+and the Revision B0 sections of
 `doc/interface.rst` and `doc/plan.rst`). Revisions A0, A1 and A2 were
 released in release 1.5: A0 is the base design, A1 a metal-only respin that
 rounds MAC results half to even and adds a sticky saturation flag for each
@@ -28,29 +28,29 @@ from a registered strobe. All four revisions are pin-compatible.
 
 ## Targets and results
 
-The B0 column comes from release 2.1 (see Release 2.1 below), which
-repeated the figures of the record run on a clean clone of commit 67a113c
+The B0 column comes from release 2.2 (see Release 2.2 below), which
+repeated the figures of the record run on the working tree at commit a35d246
 (`runs/b0.rst`). The A0, A1 and A2 columns are release 1.5's
 (commit 42e7687), whose timing, size and layout figures repeat release
 1.3's. Run records are in `runs/`.
 
-| target | specification | A0, A1, A2 (release 1.5) | B0 (release 2.1) |
+| target | specification | A0, A1, A2 (release 1.5) | B0 (release 2.2) |
 |---|---|---|---|
-| core clock at 115.2 MHz (`func`), setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +0.914, +0.915, +0.915 ns | +1.086 ns |
-| core clock at 122.88 MHz (`func122`), setup at slow | 8.138 ns | +0.372, +0.373, +0.373 ns | +0.544 ns |
-| hold at slow and fast, 50 ps uncertainty, every mode | met | +0.080, +0.082, +0.082 ns fast, +0.304 ns slow | +0.084 ns fast, +0.227 ns slow |
-| scan shift mode, both clocks 40 ns | met | setup +3.44 to +3.45 ns, hold +0.080 to +0.082 ns | setup +3.77 ns, hold +0.084 ns |
+| core clock at 115.2 MHz (`func`), setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +0.914, +0.915, +0.915 ns | +0.707 ns |
+| core clock at 122.88 MHz (`func122`), setup at slow | 8.138 ns | +0.372, +0.373, +0.373 ns | +0.165 ns |
+| hold at slow and fast, 50 ps uncertainty, every mode | met | +0.080, +0.082, +0.082 ns fast, +0.304 ns slow | +0.070 ns fast, +0.248 ns slow |
+| scan shift mode, both clocks 40 ns | met | setup +3.44 to +3.45 ns, hold +0.080 to +0.082 ns | setup +4.58 ns, hold +0.070 ns |
 | Liberty of every timing reader | the kit's | standard cells 0.1.4, SRAMs 1.0.4, from `$PDK_ROOT` at every corner | same |
 | throughput at 115.2 MHz | 4,800 MACs per 48 kHz sample | 4,800 | 4,800 |
 | throughput at 122.88 MHz | 2,560 cycles per sample | 5,120: the workload's 2.0 MACs per cycle times 2,560 | 5,120, the same workload |
-| size | about 31,000 cells | 30,820, 31,021, 31,069 synthesized | 31,977 synthesized, 28,899 without buffers and ties |
+| size | about 31,000 cells | 30,820, 31,021, 31,069 synthesized | 31,617 synthesized, 28,795 without buffers and ties |
 | outline, die-area goal | at most 2,367,000 um2, 1.3:1 | 1,753.44 x 1,346.94 um, 2,361,778 um2 (1.30:1) | same outline, pins equal to A2's (`make pins-check`) |
-| utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows | 48.2% with the canyons, 50.2% of the rows alone |
-| global-route overflow at the placement and routing stages | none | 1 track at the routing stage (open in those layouts) | 0 and 0, detailed routing with 0 violations |
+| utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows | 48.0% with the canyons, 50.0% of the rows alone |
+| global-route overflow at the placement and routing stages | none | 1 track at the routing stage (open in those layouts) | 0 at the placement stage; 1 track at the routing stage's first global route, beside IMEM1's top west corner (open); detailed routing with 0 violations |
 | keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same |
-| static IR drop | within 3% per rail | 0.136% at 122.88 MHz | 0.260% at 122.88 MHz |
-| spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 3.05%, every row within 73 um, spare flops behind two clock gates held off |
-| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.085 ns | met, port skew 0.100 ns |
+| static IR drop | within 3% per rail | 0.136% at 122.88 MHz | 0.334% at 122.88 MHz |
+| spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 3.06%, every row within 75 um, spare flops behind two clock gates held off |
+| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.085 ns | met, port skew 0.071 ns |
 | DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean |
 | equivalence of the final netlist with its RTL | proved | proved | proved (`make equiv-final`) |
 | B0's RTL against A2's | the changes allow it | | proved with six named differences left out (`make equiv-a2`) |
@@ -58,37 +58,49 @@ repeated the figures of the record run on a clean clone of commit 67a113c
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | ring's status word at a core reset, at any lead | last word or word in flight, whole | A0, A1: mixed in the link reset's skew (R3-10). A2: mixed or unknown for leads of 0.85 to 4.5 ns | whole at every point, none in reset: 25,600 points with delays at slow and fast (`make b0-status-sweep`) |
 | control word at a ring reset, at any lead | a ring reset sends nothing to the core | A2: a halted core sent `START` = 0x155 started at 0x111 or went unknown at leads of 1.30 to 1.80 ns (slow) and 0.40 to 0.55 ns (fast) | whole or not at all at every point: 8,352 points with delays at slow and fast (`make b0-control-sweep`), and 2,082 at zero delay with one clear 0.6 ns late (`make control-window`) |
+| control word at a core reset with `ring_clk` stopped or slow | the core stays halted until the next `ring_update` with `RUN` = 1 | not run | halted at 15 of 15 points, `ring_clk` stopped through core resets of 8 to 16 cycles and at 5 MHz (`make core-reset-ring-stopped`); release 2.1 restarted the core at all 15 |
 | IMEM reads of a one-bundle loop | once | every cycle | once (`make imem-reads`), 580 reads in 1,612 fetch cycles of the workload |
-| buffers and inverters fed by tie cells alone | none | 785 cells, 5,349 um2 | 0 at each of 8 stages, 795 tie cells of 5,770 um2 (`make tieoffs`) |
-| power at the workload, `func122`, typical | at most 24.0 mW (goal) | 30.50, 30.51, 30.31 mW | 22.98 mW |
-| simulation with delays, slow and fast SDF, bench at 8.138 ns, scan shift, reset check, status and control sweeps | | every entry passes but `gls_scan_data_model` on A0 and A1 | every entry passes but `gls_scan_data_model` (one run at slow), `make gls` 23 of 23 |
+| buffers and inverters fed by tie cells alone | none | 785 cells, 5,349 um2 | 0 at each of 8 stages, 821 tie cells of 5,958 um2 (`make tieoffs`) |
+| power at the workload, `func122`, typical | at most 24.0 mW (goal) | 30.50, 30.51, 30.31 mW | 22.75 mW |
+| simulation with delays, slow and fast SDF, bench at 8.138 ns, scan shift, reset check, status and control sweeps | | every entry passes but `gls_scan_data_model` on A0 and A1 | every entry passes, `make gls` 23 of 23 |
 
 ## Status
 
-Revision B0 is the main line, and release 2.1 is its current release. The
-RTL is frozen at commit 16d8cf1. Closed in B0: the global-route overflow,
-review case R3-10 and A2's band `a2_status_window` (the ring's status word is
-whole at any core reset), review case R10-1 (a control word is taken whole
-or not at all at any reset), the buffers behind tie cells, and the workload
-power, 22.98 mW against the goal of 24.0 mW. Open in B0, and listed in
-`tb/pending` or `doc/design_review.rst`:
+Revision B0 is the main line, and release 2.2 is its current release. The
+RTL is frozen at commit 9cdde11. Closed in B0: review case R3-10 and A2's
+band `a2_status_window` (the ring's status word is whole at any core reset),
+review case R10-1 (a control word is taken whole or not at all at any
+reset), review case R11-1 (a core reset leaves the core halted whatever
+`ring_clk` does), the buffers behind tie cells, the workload power, 22.75 mW
+against the goal of 24.0 mW, and `gls_scan_data_model`, since B0's runs with
+`scan_en` at 0 read an SDF without the scan flops' `SCD` checks. Open in B0,
+and listed in `tb/pending`, `doc/design_review.rst` or `runs/`:
 
+- The routing stage's first global route leaves one track of overflow at
+  the partial gcell column beside IMEM1's top west corner, where the west
+  canyon is full. The router accepts the edge as having free tracks, its
+  update after the repairs stores no congestion, and detailed routing ends
+  with no violation, but the target of no overflow at the routing stage is
+  not met (`runs/b0-overflow.rst`). Release 2.1 met it.
 - Three of the new clock gates (B(s,1), the IMEM pin registers and the X and
   Y pin registers) agree with revision A2 only in reachable states, which
   the equivalence check in settled mode does not take. They are named among
   the six differences that `make equiv-a2` leaves out, and the bench, the
   own checks and sign-off's `gatesim` cover them (review case R9-3).
-- In the simulation with delays, `reset_core` at seed 109 at slow puts an
-  unknown on `ring_dout` because the kit's flop model checks the scan data
-  pin while `scan_en` is 0 (`gls_scan_data_model`, as in release 1.5).
 - `make status-reset` cannot tell a per-bit load enable from the clock gate
   at zero delay. `make skew-window` and the sweep with delays do.
 - The control sweeps drive `ring_rst_n` only. A core reset reaches the
-  control handshake through the same synchronizers, so the same decision
-  applies, but no sweep drives `core_rst_n` against a control word.
-  `make control-window` holds back only the clears of `ctrl_valid_q` and
-  `ctrl_run_q`, by one lag of 0.6 ns.
-- How a control synchronizer's last flop settles when its own stage falls
+  control handshake through the same synchronizer, so the same decision
+  applies, but no sweep with delays drives `core_rst_n` against a control
+  word. `make control-window` holds back only the clears of `ctrl_valid_q`
+  and `ctrl_run_q`, by one lag of 0.6 ns. `make core-reset-ring-stopped`
+  runs at zero delay.
+- The ring end's clear can change `control_hold_q`'s load enable between
+  `ring_clk` edges. That the core never acts on such a load rests on the
+  handshake (no toggle leaves while the ring end is held, and every toggle
+  reloads the register) and on the sweeps, in which the judge allows these
+  violations, not on a check of its own.
+- How the control synchronizer's last flop settles when its own stage falls
   inside its window, and the status gate's latch likewise, is outside the
   simulation's model: the simulation takes one outcome.
 
@@ -112,11 +124,62 @@ folder:
 
 `make equiv-a2` in this checkout reads A2's RTL from there.
 
+## Release 2.2
+
+Release 2.2 is commit 0c71909, with the records and documents that follow
+it. It lays revision B0 out again with the ring end of the control
+handshake cleared at once (commit 9cdde11), which closes review case R11-1:
+a core reset with `ring_clk` stopped or slow left release 2.1's core end
+taking the last control word again, so that a halted core restarted its old
+program. The layout was rebuilt whole; no ECO script serves it. `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it, with `build/`
+linked to an empty folder, built B0 from the RTL in 26 minutes and ended:
+
+    SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+    own-checks: 19 passed, 0 failed
+    signoff: 3 passed, 0 failed
+
+The report says release true and leaves no check unrun, the record check
+matched `runs/signoff.csv` (16 of 16), and the final netlist was proved
+equal to the RTL. The synthesized netlist, final DEF, GDS, netlist and SPEF
+equal those of the record run in the working tree at a35d246 byte for byte.
+Worst setup at slow and hold at fast, in ns:
+
+| mode | setup | hold |
+|---|---|---|
+| `func`, 8.68 ns | +0.707 | +0.075 |
+| `func122`, 8.138 ns | +0.165 | +0.075 |
+| `shift`, 40 ns | +4.576 | +0.070 |
+
+The worst `func122` path runs from `u_decode.slot_data[259]` to
+`u_bypass.g_slot[2].stage0[30]`, on the ungated decode group of review case
+R9-6. Power at the workload is 22.75 mW at typical in `func122`, against the
+goal of 24.0 mW, and the static drop 0.334%. Among the own checks,
+`core-reset-ring-stopped` passed at 15 points and failed, as it must, at all
+15 on the RTL of release 2.1, and `control-window` passed at 2,082 points
+and failed at 48 on release 2.0's RTL and on its fault patch.
+Then `make gls` in the same checkout ran in 32 minutes and ended `23 passed,
+0 failed`: the SDF comparison, all twelve bench entries at slow and fast at
+8.138 ns, the entries that cross between the clocks at four more seeds, the
+scan shift through every chain at both corners, the four-state reset check,
+the status sweep of B0 (12,800 points at each corner, none mixed, unknown,
+in reset or void) and A2's band, the control sweep of B0 (4,176 points at
+each corner, none bad or void) and that of A2's netlist, which shows its
+wrong starts (88 and 32 bad points), the crossing table, and nine bad
+inputs that failed with their own messages. The 419 judged runs reported
+5,135 timing-check violations on 23 flop and check pairs, each allowed by a
+rule, and no run failed. B0's runs with `scan_en` at 0 read an SDF without
+the scan flops' `SCD` checks (`runs/gate-sim.rst`). `make handoff` then
+wrote `build/handoff/B0`.
+Closed in this release: review case R11-1 and `gls_scan_data_model` in B0.
+Open: the items listed under Status, among them the one track of overflow
+at the routing stage.
+
 ## Release 2.1
 
 Release 2.1 is commit decb394, with the records and documents that follow
-it. It lays revision B0 out again with the control reset synchronizers of
-commit 16d8cf1, which close review case R10-1: each end of the control
+it. Release 2.2 replaces its layout. It lays revision B0 out again with the
+control reset synchronizers of commit 16d8cf1, which close review case R10-1: each end of the control
 handshake takes a reset's assertion at an edge of its own clock, so that a
 ring reset never halts a running core or starts a halted one at a wrong
 bundle. The layout was rebuilt whole; no ECO script serves it. `make signoff
