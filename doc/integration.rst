@@ -182,7 +182,7 @@ Clocks and resets
      - asynchronous to ``core_clk``
    * - ``core_rst_n``
      - reset controller
-     - low for at least 8 ``core_clk`` cycles with the clock running, whatever ``ring_clk`` does. The core then stays halted until the next ``ring_update`` with ``RUN`` = 1. In revision A2, to keep the last status word readable through the reset, it must not fall in the last 4.5 ns before a ``ring_clk`` rising edge (the interface, Resets in revision A2)
+     - low for at least 8 ``core_clk`` cycles with the clock running, whatever ``ring_clk`` does. The core then stays halted until the next ``ring_update`` with ``RUN`` = 1 from the fourth ``ring_clk`` edge after ``core_rst_n`` rises. In revision A2, to keep the last status word readable through the reset, it must not fall in the last 4.5 ns before a ``ring_clk`` rising edge (the interface, Resets in revision A2)
    * - ``ring_rst_n``
      - reset controller
      - low for at least 3 ``ring_clk`` cycles. Wait 4 ``ring_clk`` cycles after release before the next ring command

@@ -735,9 +735,10 @@ Status is sent back the same way, continuously. A capture returns status no
 older than 8 ring cycles with ``core_clk`` at speed. The ring side keeps the
 last status word through a core reset, except in the case that Resets
 describes for revisions A0 and A1. After a ring reset it reads 0 until the
-next word arrives, about 4 ring cycles later. An update written while the
-core is in reset is not sent. Revision A2 takes each status word one ring
-cycle later (see Revision A2).
+next word arrives, about 4 ring cycles later. An update written while
+``core_rst_n`` is low, or before the fourth ``ring_clk`` edge after it rises,
+is not sent. Revision A2 takes each status word one ring cycle later (see
+Revision A2).
 
 Resets
 ------
@@ -753,7 +754,7 @@ Both may be asserted at any time, alone or together.
      - effect
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles, with ``core_clk`` running
-     - the core halts, pipeline, FIFOs, pointers, loops, sticky bits and the AXI slave are cleared, and any open AXI burst is abandoned without a response. Register file, bypass registers, accumulators and memories keep their contents. A store whose issue cycle ends at or before the second ``core_clk`` edge after ``core_rst_n`` falls is written, one whose issue cycle ends at the third edge may or may not be, and later stores are not. Beats of an abandoned AXI write burst may or may not have been written. The ring keeps its chain and control bytes, and nothing is sent to it. The core stays halted until the next ``ring_update`` with ``RUN`` = 1
+     - the core halts, pipeline, FIFOs, pointers, loops, sticky bits and the AXI slave are cleared, and any open AXI burst is abandoned without a response. Register file, bypass registers, accumulators and memories keep their contents. A store whose issue cycle ends at or before the second ``core_clk`` edge after ``core_rst_n`` falls is written, one whose issue cycle ends at the third edge may or may not be, and later stores are not. Beats of an abandoned AXI write burst may or may not have been written. The ring keeps its chain and control bytes, and nothing is sent to it. The core stays halted until the next ``ring_update`` with ``RUN`` = 1 from the fourth ``ring_clk`` edge after ``core_rst_n`` rises
    * - ``ring_rst_n``
      - 3 ``ring_clk`` cycles
      - the chain and the control bytes are cleared. Nothing is sent to the core, which keeps running as it was
@@ -1196,8 +1197,8 @@ either halted or started at ``START``, whatever the lead of ``ring_rst_n``
 before the edge at which the core acts on a word. The same holds at a core
 reset up to the edge at which the core's own reset takes effect. After a
 core reset the core stays halted until the next ``ring_update`` with ``RUN``
-= 1, whether ``ring_clk`` runs, runs slowly or is stopped during and after
-the reset.
+= 1 from the fourth ``ring_clk`` edge after ``core_rst_n`` rises, whether
+``ring_clk`` runs, runs slowly or is stopped during and after the reset.
 
 IMEM reads
 ~~~~~~~~~~
