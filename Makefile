@@ -62,7 +62,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_1_gplace.odb $(FLOW_COMMON) flow/place.tc
 
 # Global route
 $(FLOW_DIR)/4_groute.odb: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/groute.tcl flow/adjustments.tcl \
-  flow/canyons.tcl
+  flow/canyons.tcl flow/overflow.tcl
 	$(FLOW_ENV) $(PNR_RUN) flow/groute.tcl 2>&1 | tee $(FLOW_DIR)/groute.log
 
 # Layout and congestion pictures, drawn in a window that is never shown
@@ -126,7 +126,7 @@ ci:
 
 # Clock trees, and setup and hold repair at both corners
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/corners.tcl flow/cts.tcl \
-  flow/adjustments.tcl flow/canyons.tcl
+  flow/adjustments.tcl flow/canyons.tcl flow/overflow.tcl
 	$(FLOW_ENV) $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
 
 # Global and detailed route
@@ -134,7 +134,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/3_place.odb $(FLOW_COMMON) flow/corners.tcl f
 ROUTE_DEADLINE_S ?= 10800
 ROUTE_ALLOW_CONGESTION ?= 0
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb $(FLOW_COMMON) flow/corners.tcl flow/route.tcl \
-  flow/adjustments.tcl flow/canyons.tcl
+  flow/adjustments.tcl flow/canyons.tcl flow/overflow.tcl
 	$(FLOW_ENV) ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) \
 	  timeout $(ROUTE_DEADLINE_S) $(PNR_RUN) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 $(FLOW_DIR)/routed.def: $(FLOW_DIR)/6_route.odb ;
@@ -225,7 +225,7 @@ scan-check: $(CHECK_NETLIST) checks/scan_shift.py checks/scan_shift_tb.sv $(CLOC
 OWN_CHECKS := scan-check reset-check reset-check-netlist layout-check reset-arrival skew-window \
   skew-window-bad-sync skew-window-bad-enable status-reset status-reset-bad-sync imem-reads imem-reads-bad \
   control-window control-window-bad control-window-released core-reset-ring-stopped \
-  core-reset-ring-stopped-released tieoffs pins-check
+  core-reset-ring-stopped-released tieoffs pins-check overflow-check overflow-check-released
 
 own-checks:
 	@passed=0; failed=0; \
@@ -305,6 +305,7 @@ include checks/skew_window.mk
 include checks/own_tests.mk
 include checks/control_window.mk
 include checks/core_reset_ring_stopped.mk
+include checks/overflow.mk
 include gls/gls.mk
 include gls/reset_window.mk
 include flow/tieoffs.mk

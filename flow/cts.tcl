@@ -184,6 +184,10 @@ set rule_margin 20
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source flow/adjustments.tcl
 global_route -allow_congestion
+source flow/overflow.tcl
+set overflow_report $flow_dir/cts_overflow.rpt
+file delete $overflow_report
+write_overflow clock_tree $overflow_report
 estimate_parasitics -global_routing
 puts "cts: repairing design rules"
 repair_design -slew_margin $rule_margin -cap_margin $rule_margin

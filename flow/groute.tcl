@@ -12,6 +12,12 @@ file delete $flow_dir/congestion.rpt
 global_route -guide_file $flow_dir/placed.guide \
   -congestion_report_file $flow_dir/congestion.rpt -allow_congestion -verbose
 
+# Measure the overflow that the route leaves
+source flow/overflow.tcl
+set overflow_report $flow_dir/groute_overflow.rpt
+file delete $overflow_report
+write_overflow placement $overflow_report
+
 # Report timing on the routed wires
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

@@ -16,9 +16,22 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_extra}] \
 # Route globally with the adjustments of the global-route stage
 # Overflow stops the stage unless ROUTE_ALLOW_CONGESTION is set, because a
 # crowded layout can keep the detailed router busy for hours and end dirty.
+# The router accepts a route whose overfull gcells have free tracks beside
+# them, so the stage judges the overflow that write_overflow measures after
+# each of its global routes.
 set congestion_option {}
 if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
   set congestion_option -allow_congestion
+}
+source flow/overflow.tcl
+set overflow_report $flow_dir/route_overflow.rpt
+file delete $overflow_report
+proc judge_overflow {route} {
+  global congestion_option overflow_report
+  set tracks [write_overflow $route $overflow_report]
+  if {$tracks > 0 && $congestion_option eq {}} {
+    error "route: $tracks tracks of overflow after the global route $route"
+  }
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 source flow/adjustments.tcl
@@ -26,6 +39,7 @@ puts "route: global route"
 file delete $flow_dir/route_congestion.rpt
 global_route -guide_file $flow_dir/route.guide -congestion_report_file $flow_dir/route_congestion.rpt \
   {*}$congestion_option -verbose
+judge_overflow route_first
 
 # Repair on global-route wires at both corners
 # A fifth of each slew and capacitance limit is kept in hand, because routed
@@ -46,6 +60,7 @@ repair_design -slew_margin $rule_margin -cap_margin $rule_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental {*}$congestion_option
+judge_overflow route_update
 global_connect
 
 # Repair antennas with diodes
@@ -57,6 +72,7 @@ repair_antennas $diode_cell -ratio_margin 30
 check_placement -verbose
 global_connect
 check_antennas
+judge_overflow route_antennas
 
 # Report timing on global-route wires
 estimate_parasitics -global_routing
