@@ -264,21 +264,25 @@ for the east canyon:
 
    244 x 1.075 / 3.89 = 67.4 um,
 
-so each canyon is 67.68 um wide on the site grid, 263 tracks. The three
-macro columns and two canyons then make the die 1,753.44 um wide, and at
+so each canyon needs 67.68 um on the site grid, 263 tracks. The three
+macro columns and two such canyons then make the die 1,753.44 um wide, and at
 1.3:1 it is 1,346.94 um tall, 2,361,800 um\ :sup:`2` against the goal of
 2,367,000 um\ :sup:`2`. A margin of 10% would need 69.0 um and an outline
-over the goal.
+over the goal. Revision B0 stands the IMEM stack with its west edge on the
+global router's 7.2 um gcell grid, 1.92 um west of the centre, which gives
+the west canyon 65.76 um and the east one, which carries more, 69.92 um
+(Revision B0, change 6).
 
 The wires that leave a canyon turn east or west toward their pins within a
 few gcells of its mouth. A band 40 um deep at each mouth, 20 um wider than
 the canyon on each side, has no rows, so it holds no cells and no strap via
 stacks, and Metal2 is opened there as in the canyon. Metal3 carries an
 adjustment of 0.35 and Metal4 of 0.05 in the whole die, Metal2 0.65 outside
-the canyons and mouths, and Metal5 0.15. With these settings the global
-route of the placement and the one of the routing stage each leave 1 track
-over the adjusted capacity, on a gcell edge that still has free tracks,
-where the lower X bank pair's channel opens east.
+the canyons and mouths, and Metal5 0.15. In revision A0 these settings left
+1 track over the adjusted capacity in the global route of the placement and
+in the one of the routing stage, on a gcell edge that still had free tracks,
+where the lower X bank pair's channel opens east; revision B0 removes it
+(Revision B0, change 6).
 
 Spare cells
 ~~~~~~~~~~~
@@ -390,8 +394,11 @@ changes:
    straps' rail via stacks take two cuts, a lane without rows runs beside
    each bank column from the lower channels to the canyons, and the partial
    gcell column at each bank column's inner edge is kept for the banks' own
-   pins. The pins are placed on A2's shapes from a committed list, so that
-   no RTL change can move them.
+   pins. The IMEM stack's west edge stands on the gcell grid, so that no
+   partial gcell column lies beside it (Channels). The pins are placed on
+   A2's shapes from a committed list, so that no RTL change can move them.
+   ``make overflow-check`` measures the overflow of each of these global
+   routes and fails on any.
 7. Control at a reset. The core end of the control handshake is cleared by
    a reset synchronizer of its own, whose last register has no clear and
    takes the assertion at the first ``core_clk`` edge. The core then acts

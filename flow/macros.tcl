@@ -60,8 +60,14 @@ foreach x_bank $x_banks y_bank $y_banks row $bank_rows {
   place_sram $y_bank $y_column_x $y $orient
 }
 
-# Stack the IMEMs in the north centre under the AXI band, pins facing south
-set imem_x [expr {floor((($core_lx + $core_ux - $imem_width) / 2 - $core_lx) / $site_width) * $site_width + $core_lx}]
+# Stack the IMEMs in the north centre under the AXI band, pins facing south.
+# The stack's west edge stands on the global router's gcell grid, just west
+# of the centre. A macro edge inside a gcell leaves a partial gcell column of
+# a few tracks, and the adjustment, rounded down, takes a whole one of them;
+# the nets that leave the IMEM0 channel's west end turned south there and
+# overflowed it while the canyon's full columns had tracks to spare. On the
+# east side the stack leaves 0.32 um of its gcell, which holds no track.
+set imem_x [expr {floor(($core_lx + $core_ux - $imem_width) / 2 / $gcell_size) * $gcell_size}]
 set y [snap_down [expr {$core_uy - $axi_band_height - $imem_height}] $core_ly $row_height]
 foreach imem $imems {
   puts [format "floorplan: %s at y %.2f, R0" $imem $y]
