@@ -214,3 +214,135 @@ stage's global route then routed the upper layers off their tracks. Closing thre
 columns at the IMEM edge, or blocking the partial column for wires, ended
 at 0 only by routing off the tracks. The layout of 9cdde11 is kept, with the
 one track listed as open.
+
+The overflow check, and the IMEM stack on the gcell grid
+--------------------------------------------------------
+
+Measurement
+~~~~~~~~~~~
+
+``flow/overflow.tcl`` reads the router's gcell grid after each global
+route: for every gcell of Metal2 to Metal5 the tracks that it offers and the
+tracks that its wires, its blockages and the capacity held back by the
+adjustments take, and sums the excess. The global-route stage, the clock
+tree stage and the routing stage (its first route, the update after its
+repairs and the update after the antenna repair) write it to a report each.
+``make overflow-check`` judges the placement stage's route and the routing
+stage's three and shows the clock tree stage's, whose route only feeds that
+stage's repairs. The routing stage now stops on measured overflow unless
+``ROUTE_ALLOW_CONGESTION`` is set; the router had accepted release 2.2's
+track because its gcell had free tracks beside it.
+
+``make overflow-check-released`` lays out the same netlist with the layout
+scripts of release 2.2 (0c71909) and the measurement alone, and the check
+fails there, as it must::
+
+   overflow: placement: 0 tracks on 0 gcells (Metal2 0, Metal3 0, Metal4 0, Metal5 0)
+   overflow: route_first: 1 track on 1 gcell (Metal2 0, Metal3 0, Metal4 1, Metal5 0)
+   overflow:   Metal4 gcell at (482.40, 950.40) um, usage 16 of 15
+   overflow: clock_tree: 2 tracks on 2 gcells (Metal2 0, Metal3 0, Metal4 0, Metal5 2) (not judged)
+   OVERFLOW FAIL: route_first leaves 1 track of overflow; route route_update is not in the reports; route route_antennas is not in the reports
+
+The gcell and the layer are those of the router's own report in release
+2.2, and the routing stage stopped after its first route. A scratch copy of
+the same flow that went on measured 0 after the repairs and 0 after the
+antenna repair, as release 2.2's log had it. The check also failed on a
+report cut short, on one without the placement stage's route, and on one
+whose total was edited to 0 while its layer and gcell lines kept the track.
+
+Cause
+~~~~~
+
+The free tracks of each canyon column at release 2.2's first route of the
+routing stage (tracks offered less tracks taken, the held-back share counted
+as taken) show both canyons full from IMEM1's foot (767 um) to its top
+(961 um): every full column keeps one adjusted track free on Metal2 and
+one on Metal4, 16 in the west canyon and 20 in the east one. The west canyon
+takes 236 nets across y = 900 um and the east one 238. Of the west canyon's,
+93 come from the IMEM0 channel alone, 58 from the upper X bank channel
+alone, 36 from the AXI band alone and 49 from more than one of these (route
+guides of that route with the placement of the clock tree stage).
+
+IMEM1's west edge stood at 484.32 um, 1.92 um into the gcell column at
+482.40 um. That partial column has four tracks free of the macro on each
+layer, and the canyon adjustment of 0.05, rounded down, leaves three: it
+holds back a quarter, against one track in fifteen in a full column. The
+nets that leave the IMEM0 channel's west end turn south there. The router's
+extra rounds ended at the 17th with one track over in that column and a free
+track in each full column beside it. Fifty rounds without the early end
+(``-congestion_iterations 50``, and ``-early_end 0``) ended the same on the
+same database.
+
+The other placements of release 2.2's flow put their overflow in the same
+kind of column: beside the IMEM stack (482.40 and 1267.20 um) and at the
+inner edges of the bank columns (410.40 and 1332.00 um).
+
+Tried and not kept: Metal4 opened to every track in the canyons (canyon
+adjustment 0.0, and the rest of the die cut back to 0.05 by region
+adjustments, as for Metal2) gave 2,052 tracks of overflow at the first
+route, on release 2.2's database: the region adjustments on Metal4 did not
+hold the core's Metal4 to 14 tracks a gcell.
+
+Fix
+~~~
+
+The IMEM stack's west edge stands on the gcell edge at 482.40 um, 1.92 um
+west of the centre (``flow/macros.tcl``, commit 056face). No partial column
+lies beside the stack on the west. On the east the stack keeps 0.32 um of
+the gcell column at 1260.00 um, which holds no track, and the east canyon
+takes the rest of its width: the canyons are 65.76 um (west) and 69.92 um
+(east) wide, with nine full gcell columns each, as before.
+
+Results
+~~~~~~~
+
+Overflow in tracks at each global route, RTL of 9cdde11, for the flow's own
+placement and for ``global_placement -random_seed`` 2, 3 and 4 in scratch
+copies of the stage script, each run through the routing stage's antenna
+repair. Setup is the worst slack on global-route wires at the end of that
+repair, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - placement
+     - clock tree stage (not judged)
+     - routing stage, first
+     - after repairs
+     - after antenna repair
+     - setup
+   * - stack centred (release 2.2's flow)
+     - 0, 0, 0, 1
+     - 2, 0, 2, 3
+     - 1, 0, 2, 6
+     - 0, 0, 0, 4
+     - 0, 0, 0, 4
+     - +0.609, +0.749, +0.807, +0.896
+   * - stack on the gcell grid
+     - 0, 0, 0, 0
+     - 0, 1, 0, 1
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+     - +1.182, +0.938, +1.115, +0.878
+
+The centred stack's tracks stood at 482.40 um (all three seeds that had
+any), 1332.00 um and 410.40 um. The two tracks of the clock tree stage in
+the new flow stood at (410.40, 655.20) um on Metal3, in the west lane, and
+at (1332.00, 763.20) um on Metal4, the Y bank column's inner edge at the
+east canyon's foot.
+
+The layout of commit 056face, with the flow's own placement, was built
+whole: ``make overflow-check`` passes with 0 tracks at all four judged
+routes (and 0 at the clock tree stage), and detailed routing ends with no
+violation. Its sign-off figures are in ``b0.rst``, Release 2.3.
+
+What remains
+~~~~~~~~~~~~
+
+The bank columns stand flush with the die's west and east edges, so their
+inner edges leave partial columns (0.96 um free at the X column, 4.8 um at
+the Y column) that no position of the stack can align. The judged routes
+kept clear of them in all four placements; the clock tree stage's route,
+which is not judged, overflowed there in two.
