@@ -395,7 +395,7 @@ covers it. A row is closed only when that test or run exists and passes.
      - The TopMetal1 straps are the supply pins and the feed points sit on them, so the overflow fix must leave them
      - moderate
      - the fix works on the channel, its rows, the via stacks at its mouth and the capture registers' placement
-     - ``make pins-check`` (271 pins and the outline equal to A2's) and the global-route reports of the record run, no overflow at the placement and routing stages (``runs/b0.rst``, ``runs/b0-overflow.rst``)
+     - ``make pins-check`` (271 pins and the outline equal to A2's) and ``make overflow-check``, no overflow at any global route of the placement and routing stages in release 2.3, and a failure on release 2.2's layout (``runs/b0.rst``, ``runs/b0-overflow.rst``)
      - closed
    * - R9-5
      - Every spare cluster holds a tied inverter by design, and one tie cell per load would take about 35,600 um2
@@ -407,7 +407,7 @@ covers it. A row is closed only when that test or run exists and passes.
      - The worst ``func122`` path starts at an ungated decode flop with 0.088 ns of common-path credit, which a gate at the decode group's root would reduce
      - moderate
      - the decode group stays on the free clock
-     - sign-off's timing of B0: the worst ``func122`` path still starts at ``u_decode.slot_data``, +0.165 ns at slow in release 2.2 (``runs/b0.rst``)
+     - sign-off's timing of B0: the worst ``func122`` path, +0.665 ns at slow in release 2.3, runs from ``s_axi_arlen[0]`` to ``u_axi.target_q[1]``; in release 2.2 it started at ``u_decode.slot_data``, at +0.165 ns (``runs/b0.rst``)
      - closed
    * - R10-1
      - ``ring_rst_n`` falls 0.3 ns before the ``core_clk`` edge at which the core acts on a control word. The link reset clears ``ctrl_valid_q`` and the word registers up to 1.12 ns apart at slow, and their loads take the cleared values along paths of different delay, so that edge sees part of a word: a running core sent ``RUN`` = 1 and ``CLEAR`` = 1 halts, and a halted core sent ``RUN`` = 1 and ``START`` = 0x155 starts at bundle 0

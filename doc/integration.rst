@@ -94,8 +94,8 @@ Two things change in behaviour, neither visible to software:
   address moves, so a one-bundle loop reads it once.
 
 B0 also gates more register groups and splits its tie nets. At the workload
-in ``func122`` at typical it draws 22.75 mW, against A2's 30.31 mW, and its
-static IR drop is 0.334% from the same feed points (release 2.2, with the
+in ``func122`` at typical it draws 22.59 mW, against A2's 30.31 mW, and its
+static IR drop is 0.255% from the same feed points (release 2.3, with the
 power by group in the run record of revision B0). Budget the chip's supply for the lower figure
 only where the program, like the workload, spends its time in one-bundle
 loops or halted. The ring's status figures of the table above are A2's.

@@ -396,6 +396,46 @@ the diagnosis and the fix that followed.
      - 0
      - 48.0%
      - ``b0.rst``, ``gate-sim.rst``
+   * - release 2.2's layout scripts with the overflow measurement added (``make overflow-check-released``)
+     - e389a61, on the RTL of 9cdde11
+     - the routing stage's first global route, where the stage stops on overflow; ``make overflow-check`` FAIL as it must
+     - 
+     - 
+     - 
+     - 0 at placement, 1 at the routing stage's first route, Metal4 at (482.40, 950.40)
+     - 
+     - 
+     - ``b0-overflow.rst``
+   * - scratch builds, four placements each: release 2.2's flow, and the IMEM stack on the gcell grid
+     - e389a61 and 056face, on the RTL of 9cdde11
+     - the routing stage's antenna repair
+     - +0.609 to +0.896, and +0.878 to +1.182 (global-route wires)
+     - 0
+     - +0.091 to +0.101
+     - centred: 0 or 1 at placement, 0 to 6 at the routing stage; on the grid: 0 at every judged route
+     - 
+     - 
+     - ``b0-overflow.rst``
+   * - B0 with the IMEM stack on the gcell grid, working tree, figures recorded
+     - 056face
+     - GDS, SIGNOFF PASS with ``--record``, own checks 21 of 21, ``make equiv-final``, ``make gls`` 23 of 23
+     - +1.207, +0.665 (``func122``)
+     - 0
+     - +0.085
+     - 0 at placement and at the routing stage's three global routes
+     - 0
+     - 48.1%
+     - ``b0.rst``, ``b0-overflow.rst``, ``gate-sim.rst``
+   * - release 2.3, clean clone, B0, then the simulation with delays and the hand-off
+     - 37443e3
+     - GDS, SIGNOFF PASS with ``--release``, own checks 21 of 21, ``make gls`` 23 of 23, layout byte for byte as the record run's
+     - +1.207, +0.665 (``func122``)
+     - 0
+     - +0.085
+     - 0 at placement and at the routing stage's three global routes (``make overflow-check``)
+     - 0
+     - 48.1%
+     - ``b0.rst``, ``b0-overflow.rst``, ``gate-sim.rst``
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
 ``signoff run --record``, against which later runs are compared.

@@ -334,7 +334,8 @@ at (1332.00, 763.20) um on Metal4, the Y bank column's inner edge at the
 east canyon's foot.
 
 The layout of commit 056face, with the flow's own placement, was built
-whole: ``make overflow-check`` passes with 0 tracks at all four judged
+whole (in the working tree, with one comment of ``flow/macros.tcl`` not yet
+in its final words): ``make overflow-check`` passes with 0 tracks at all four judged
 routes (and 0 at the clock tree stage), and detailed routing ends with no
 violation. Its sign-off figures are in ``b0.rst``, Release 2.3.
 

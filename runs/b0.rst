@@ -643,6 +643,114 @@ The halted core of B0's control sweep started at 0x155 up to a lead of
 A2's status sweep showed its band as before (304 and 96 bad points inside
 it). ``make handoff`` then wrote ``build/handoff/B0``.
 
+Release 2.3
+-----------
+
+Release 2.3 lays B0 out again with the IMEM stack's west edge on the global
+router's gcell grid (commit 056face), with the RTL of 9cdde11 unchanged, so
+that every global route of the placement and routing stages ends with no
+overflow (``b0-overflow.rst``). Synthesis gives the same netlist as release
+2.2 (31,617 cells as sign-off counts them). ``make signoff-exu
+SIGNOFF_FLAGS=--record`` in the working tree, whose layout scripts differed
+from commit 056face only in a comment of ``flow/macros.tcl``, passed with
+the new figures,
+committed as ``runs/signoff.csv`` (commit eed8bf5), and the own checks,
+``make equiv-final`` and ``make gls`` passed there too. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of 37443e3 with an empty build
+folder rebuilt the layout byte for byte (``final.def`` af6eb318d164b0bd,
+``final.gds`` a7452f0a4ae2e587, ``final.v`` 2fdd0dd175b7ebee) in 23 minutes
+and ended::
+
+   PASS  drc          3 of 3 items passed, 612 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 58 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+   own-checks: 21 passed, 0 failed
+   signoff: 3 passed, 0 failed
+
+Its overflow check read::
+
+   overflow: placement: 0 tracks on 0 gcells (Metal2 0, Metal3 0, Metal4 0, Metal5 0)
+   overflow: route_first: 0 tracks on 0 gcells (Metal2 0, Metal3 0, Metal4 0, Metal5 0)
+   overflow: route_update: 0 tracks on 0 gcells (Metal2 0, Metal3 0, Metal4 0, Metal5 0)
+   overflow: route_antennas: 0 tracks on 0 gcells (Metal2 0, Metal3 0, Metal4 0, Metal5 0)
+   overflow: clock_tree: 0 tracks on 0 gcells (Metal2 0, Metal3 0, Metal4 0, Metal5 0) (not judged)
+   OVERFLOW PASS: 4 global routes with no overflow
+   overflow-check-released: PASS, the check failed on the layout of 0c71909
+
+Figures against release 2.2, from sign-off's report, the placed design's
+check and the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 2.3
+   * - setup at slow, ``func`` / ``func122`` / ``shift``
+     - +0.707 / +0.165 / +4.576 ns
+     - +1.207 / +0.665 / +3.467 ns
+   * - worst ``func122`` path
+     - ``u_decode.slot_data[259]`` to ``u_bypass.g_slot[2].stage0[30]``
+     - ``s_axi_arlen[0]`` to ``u_axi.target_q[1]``
+   * - hold at fast, ``func`` / ``shift``
+     - +0.075 / +0.070 ns
+     - +0.085 / +0.085 ns
+   * - cells after synthesis, and without buffers and ties
+     - 31,617, 28,795
+     - 31,617, 28,795
+   * - cell area
+     - 625,429 um2
+     - 623,243 um2
+   * - utilization of the rows before spare cells, with the canyons
+     - 48.0%
+     - 48.1%
+   * - spare cells
+     - 3.06%, rows within 75 um
+     - 3.05%, rows within 76 um
+   * - global-route overflow, placement stage and routing stage (first, after repairs, after antenna repair)
+     - 0; 1, 0, 0 tracks
+     - 0; 0, 0, 0 (``make overflow-check``)
+   * - detailed-route violations
+     - 0
+     - 0
+   * - tie cells
+     - 821, 5,958 um2
+     - 809, 5,871 um2, none with a buffer behind it
+   * - power at the workload, ``func122``, typical
+     - 22.75 mW
+     - 22.59 mW
+   * - static IR drop
+     - 0.334%
+     - 0.255%
+   * - port skew
+     - 0.071 ns
+     - 0.083 ns
+
+The ``shift`` figure is the worst of setup and recovery in that mode:
+recovery from ``core_rst_n`` to ``u_axi.rdata_q[7]``. Power by group
+(``make power-groups`` on the record run): 22.594 mW, of which the
+clock-tree buffers take 4.471 mW and other cells 2.469 mW; 3,712 of 4,646
+flops sit behind a clock gate.
+
+``make gls`` in the same checkout ran in 28 minutes and ended::
+
+   gls:   STATUS-SWEEP PASS (B0 slow: 12800 points, 0 bad, 0 void)
+   gls:   STATUS-SWEEP PASS (B0 fast: 12800 points, 0 bad, 0 void)
+   gls:   CONTROL-SWEEP PASS (B0 slow: 2088 points running, 2088 points halted, 0 bad, 0 void)
+   gls:   CONTROL-SWEEP PASS (B0 fast: 2088 points running, 2088 points halted, 0 bad, 0 void)
+   gls:   CONTROL-SWEEP BAD SHOWN (A2 slow: 88 bad points at leads 1300 to 1800 ps, 2088 points running, 2088 points halted, 0 void)
+   gls:   CONTROL-SWEEP BAD SHOWN (A2 fast: 32 bad points at leads 400 to 550 ps, 2088 points running, 2088 points halted, 0 void)
+   violations: 419 judged runs, 5916 violations reported and allowed on 23 flop and check pairs, 0 runs failed
+   gls: 23 passed, 0 failed, logs in build/gls/logs
+
+The halted core of B0's control sweep started at 0x155 up to a lead of
+7.85 ns (slow) and 7.95 ns (fast) and stayed halted from 7.90 and 8.00 ns.
+A2's status sweep showed its band as before (304 and 96 bad points inside
+it). The violation table equals that of the working tree's run. ``make
+handoff`` then wrote ``build/handoff/B0``.
+
 Not checked
 -----------
 
@@ -658,5 +766,7 @@ Not checked
   the judge allows those violations, not on a check of its own.
 - How the core end's control synchronizer's ``reset_q`` settles when its
   own stage falls inside its window is outside the simulation's model.
-- The routing stage's one track of overflow beside IMEM1
+- The inner edges of the bank columns leave partial gcell columns that the
+  IMEM stack's position cannot align; the clock tree stage's global route,
+  which is not judged, overflowed there in two of four placements
   (``b0-overflow.rst``).

@@ -28,29 +28,30 @@ from a registered strobe. All four revisions are pin-compatible.
 
 ## Targets and results
 
-The B0 column comes from release 2.2 (see Release 2.2 below), which
-repeated the figures of the record run on the working tree at commit a35d246
-(`runs/b0.rst`). The A0, A1 and A2 columns are release 1.5's
+The B0 column comes from release 2.3 (see Release 2.3 below), which
+repeated the figures of the record run on the working tree of commit
+056face, whose layout scripts then differed from that commit's in one
+comment (`runs/b0.rst`). The A0, A1 and A2 columns are release 1.5's
 (commit 42e7687), whose timing, size and layout figures repeat release
 1.3's. Run records are in `runs/`.
 
-| target | specification | A0, A1, A2 (release 1.5) | B0 (release 2.2) |
+| target | specification | A0, A1, A2 (release 1.5) | B0 (release 2.3) |
 |---|---|---|---|
-| core clock at 115.2 MHz (`func`), setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +0.914, +0.915, +0.915 ns | +0.707 ns |
-| core clock at 122.88 MHz (`func122`), setup at slow | 8.138 ns | +0.372, +0.373, +0.373 ns | +0.165 ns |
-| hold at slow and fast, 50 ps uncertainty, every mode | met | +0.080, +0.082, +0.082 ns fast, +0.304 ns slow | +0.070 ns fast, +0.248 ns slow |
-| scan shift mode, both clocks 40 ns | met | setup +3.44 to +3.45 ns, hold +0.080 to +0.082 ns | setup +4.58 ns, hold +0.070 ns |
+| core clock at 115.2 MHz (`func`), setup at slow (1.08 V, 125 C) with 5% OCV and 260 ps uncertainty | 8.68 ns | +0.914, +0.915, +0.915 ns | +1.207 ns |
+| core clock at 122.88 MHz (`func122`), setup at slow | 8.138 ns | +0.372, +0.373, +0.373 ns | +0.665 ns |
+| hold at slow and fast, 50 ps uncertainty, every mode | met | +0.080, +0.082, +0.082 ns fast, +0.304 ns slow | +0.085 ns fast, +0.311 ns slow |
+| scan shift mode, both clocks 40 ns | met | setup +3.44 to +3.45 ns, hold +0.080 to +0.082 ns | setup +3.47 ns, hold +0.085 ns |
 | Liberty of every timing reader | the kit's | standard cells 0.1.4, SRAMs 1.0.4, from `$PDK_ROOT` at every corner | same |
 | throughput at 115.2 MHz | 4,800 MACs per 48 kHz sample | 4,800 | 4,800 |
 | throughput at 122.88 MHz | 2,560 cycles per sample | 5,120: the workload's 2.0 MACs per cycle times 2,560 | 5,120, the same workload |
 | size | about 31,000 cells | 30,820, 31,021, 31,069 synthesized | 31,617 synthesized, 28,795 without buffers and ties |
 | outline, die-area goal | at most 2,367,000 um2, 1.3:1 | 1,753.44 x 1,346.94 um, 2,361,778 um2 (1.30:1) | same outline, pins equal to A2's (`make pins-check`) |
-| utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows | 48.0% with the canyons, 50.0% of the rows alone |
-| global-route overflow at the placement and routing stages | none | 1 track at the routing stage (open in those layouts) | 0 at the placement stage; 1 track at the routing stage's first global route, beside IMEM1's top west corner (open); detailed routing with 0 violations |
+| utilization of the rows before spare cells | 47% | 47.6% with the canyons counted as rows | 48.1% with the canyons, 50.1% of the rows alone |
+| global-route overflow at the placement and routing stages | none | 1 track at the routing stage (open in those layouts) | 0 at the placement stage, and 0 at the routing stage's first global route, its update after the repairs and its update after the antenna repair (`make overflow-check`, which fails on release 2.2's layout); detailed routing with 0 violations |
 | keep-out | 250 x 250 um southwest, no cells or routing | clear on every layer up to TopMetal1, fill included | same |
-| static IR drop | within 3% per rail | 0.136% at 122.88 MHz | 0.334% at 122.88 MHz |
-| spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 3.06%, every row within 75 um, spare flops behind two clock gates held off |
-| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.085 ns | met, port skew 0.071 ns |
+| static IR drop | within 3% per rail | 0.136% at 122.88 MHz | 0.255% at 122.88 MHz |
+| spare cells | 3% of cell area, no more than 100 um apart | 2.99%, every row within 77 um of a cluster | 3.05%, every row within 76 um, spare flops behind two clock gates held off |
+| port budgets | AXI4 3.9 ns, streams 4.7 ns, ring 14 ns, scan 25%, at both grades | met, port skew 0.085 ns | met, port skew 0.083 ns |
 | DRC and LVS | clean, no waiver | 0 DRC with the density rules, LVS clean | 0 DRC with the density rules, LVS clean |
 | equivalence of the final netlist with its RTL | proved | proved | proved (`make equiv-final`) |
 | B0's RTL against A2's | the changes allow it | | proved with six named differences left out (`make equiv-a2`) |
@@ -60,28 +61,30 @@ repeated the figures of the record run on the working tree at commit a35d246
 | control word at a ring reset, at any lead | a ring reset sends nothing to the core | A2: a halted core sent `START` = 0x155 started at 0x111 or went unknown at leads of 1.30 to 1.80 ns (slow) and 0.40 to 0.55 ns (fast) | whole or not at all at every point: 8,352 points with delays at slow and fast (`make b0-control-sweep`), and 2,082 at zero delay with one clear 0.6 ns late (`make control-window`) |
 | control word at a core reset with `ring_clk` stopped or slow | the core stays halted until the next `ring_update` with `RUN` = 1 | not run | halted at 15 of 15 points, `ring_clk` stopped through core resets of 8 to 16 cycles and at 5 MHz (`make core-reset-ring-stopped`); release 2.1 restarted the core at all 15 |
 | IMEM reads of a one-bundle loop | once | every cycle | once (`make imem-reads`), 580 reads in 1,612 fetch cycles of the workload |
-| buffers and inverters fed by tie cells alone | none | 785 cells, 5,349 um2 | 0 at each of 8 stages, 821 tie cells of 5,958 um2 (`make tieoffs`) |
-| power at the workload, `func122`, typical | at most 24.0 mW (goal) | 30.50, 30.51, 30.31 mW | 22.75 mW |
+| buffers and inverters fed by tie cells alone | none | 785 cells, 5,349 um2 | 0 at each of 8 stages, 809 tie cells of 5,871 um2 (`make tieoffs`) |
+| power at the workload, `func122`, typical | at most 24.0 mW (goal) | 30.50, 30.51, 30.31 mW | 22.59 mW |
 | simulation with delays, slow and fast SDF, bench at 8.138 ns, scan shift, reset check, status and control sweeps | | every entry passes but `gls_scan_data_model` on A0 and A1 | every entry passes, `make gls` 23 of 23 |
 
 ## Status
 
-Revision B0 is the main line, and release 2.2 is its current release. The
+Revision B0 is the main line, and release 2.3 is its current release. The
 RTL is frozen at commit 9cdde11. Closed in B0: review case R3-10 and A2's
 band `a2_status_window` (the ring's status word is whole at any core reset),
 review case R10-1 (a control word is taken whole or not at all at any
 reset), review case R11-1 (a core reset leaves the core halted whatever
-`ring_clk` does), the buffers behind tie cells, the workload power, 22.75 mW
-against the goal of 24.0 mW, and `gls_scan_data_model`, since B0's runs with
-`scan_en` at 0 read an SDF without the scan flops' `SCD` checks. Open in B0,
-and listed in `tb/pending`, `doc/design_review.rst` or `runs/`:
+`ring_clk` does), the buffers behind tie cells, the workload power, 22.59 mW
+against the goal of 24.0 mW, `gls_scan_data_model`, since B0's runs with
+`scan_en` at 0 read an SDF without the scan flops' `SCD` checks, and the
+global-route overflow: every global route of the placement and routing
+stages ends with none (`make overflow-check`). Open in B0, and listed in
+`tb/pending`, `doc/design_review.rst` or `runs/`:
 
-- The routing stage's first global route leaves one track of overflow at
-  the partial gcell column beside IMEM1's top west corner, where the west
-  canyon is full. The router accepts the edge as having free tracks, its
-  update after the repairs stores no congestion, and detailed routing ends
-  with no violation, but the target of no overflow at the routing stage is
-  not met (`runs/b0-overflow.rst`). Release 2.1 met it.
+- The bank columns stand flush with the die's west and east edges, so
+  their inner edges leave partial gcell columns that no position of the
+  IMEM stack can align. The judged global routes kept clear of them in four
+  placements; the clock tree stage's global route, which only feeds that
+  stage's repairs and is not judged, left one track there in two of them
+  (`runs/b0-overflow.rst`).
 - Three of the new clock gates (B(s,1), the IMEM pin registers and the X and
   Y pin registers) agree with revision A2 only in reachable states, which
   the equivalence check in settled mode does not take. They are named among
@@ -124,10 +127,64 @@ folder:
 
 `make equiv-a2` in this checkout reads A2's RTL from there.
 
+## Release 2.3
+
+Release 2.3 is commit 37443e3, with the records and documents that follow
+it. It lays revision B0 out again with the IMEM stack's west edge on the
+global router's gcell grid (commit 056face), with the RTL of 9cdde11
+unchanged, so that every global route of the placement and routing stages
+ends with no overflow, without the congestion allowance: release 2.2's
+routing stage had left one track beside IMEM1's top west corner. The new own
+check `make overflow-check` measures the overflow of each of those routes,
+and `make overflow-check-released` shows it failing on release 2.2's layout
+(`runs/b0-overflow.rst`). The layout was rebuilt whole; no ECO script
+serves it, and no B0 layout has one. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of it, with `build/` linked to an empty folder, built
+B0 from the RTL in 23 minutes and ended:
+
+    SIGNOFF PASS exu: 31 passed; not applicable: frozen, rebuilt, levels
+    own-checks: 21 passed, 0 failed
+    signoff: 3 passed, 0 failed
+
+The report says release true and leaves no check unrun, the record check
+matched `runs/signoff.csv` (16 of 16), and the final netlist was proved
+equal to the RTL. The synthesized netlist, final DEF, GDS, netlist, SPEF and
+LEF equal those of the record run in the working tree byte for byte, and
+the synthesized netlist equals release 2.2's. Worst setup at slow
+and hold at fast, in ns:
+
+| mode | setup | hold |
+|---|---|---|
+| `func`, 8.68 ns | +1.207 | +0.085 |
+| `func122`, 8.138 ns | +0.665 | +0.085 |
+| `shift`, 40 ns | +3.467 | +0.085 |
+
+The worst `func122` path runs from `s_axi_arlen[0]` to `u_axi.target_q[1]`.
+Power at the workload is 22.59 mW at typical in `func122`, against the goal
+of 24.0 mW, and the static drop 0.255%. Among the own checks,
+`overflow-check` read 0 tracks at the placement stage's global route and at
+the routing stage's first route, its update after the repairs and its
+update after the antenna repair, and `overflow-check-released` saw the
+check fail on 1 track at the routing stage's first route with release
+2.2's layout scripts.
+Then `make gls` in the same checkout ran in 28 minutes and ended `23 passed,
+0 failed`: the SDF comparison, all twelve bench entries at slow and fast at
+8.138 ns, the entries that cross between the clocks at four more seeds, the
+scan shift through every chain at both corners, the four-state reset check,
+the status sweep of B0 (12,800 points at each corner, none mixed, unknown,
+in reset or void) and A2's band, the control sweep of B0 (4,176 points at
+each corner, none bad or void) and that of A2's netlist, which shows its
+wrong starts (88 and 32 bad points), the crossing table, and nine bad
+inputs that failed with their own messages. The 419 judged runs reported
+5,916 timing-check violations on 23 flop and check pairs, each allowed by a
+rule, and no run failed. `make handoff` then wrote `build/handoff/B0`.
+Closed in this release: the global-route overflow at the routing stage.
+Open: the items listed under Status.
+
 ## Release 2.2
 
 Release 2.2 is commit 0c71909, with the records and documents that follow
-it. It lays revision B0 out again with the ring end of the control
+it. Release 2.3 replaces its layout. It lays revision B0 out again with the ring end of the control
 handshake cleared at once (commit 9cdde11), which closes review case R11-1:
 a core reset with `ring_clk` stopped or slow left release 2.1's core end
 taking the last control word again, so that a halted core restarted its old
@@ -511,7 +568,7 @@ results to survive a fresh checkout.
 | `make groute` | the layout to the placement's global route, with its congestion report and pictures |
 | `make layout` | floorplan to GDS, SPEF, LEF and Liberty views in `build/flow` |
 | `make signoff` | the layout from the RTL, sign-off in `func`, `func122` and `shift`, the equivalence of the final netlist and the project's own checks |
-| `make own-checks` | scan shift through every chain, the four-state reset checks, the placed-design check, the reset arrival, the skew-window, status-reset, IMEM-read and control-window checks with their bad inputs, the tie-off count and the pin comparison with A2 |
+| `make own-checks` | scan shift through every chain, the four-state reset checks, the placed-design check, the reset arrival, the skew-window, status-reset, IMEM-read, control-window and core-reset checks with their bad inputs, the tie-off count, the pin comparison with A2, and the overflow of every global route at the placement and routing stages (`make overflow-check`), with release 2.2's layout as its bad input (`make overflow-check-released`) |
 | `make equiv-a2` | B0's RTL against revision A2's, leaving out the differences named in `checks/equiv_a2` (`make equiv-a2-bad` must fail) |
 | `make power-groups` | the workload power by group and the clock gating by unit, from the sign-off run |
 | `make sdf` | SDF views of the final layout at slow and fast, and their copies for the kit's SRAM model, in `build/gls` |
