@@ -175,8 +175,8 @@ What remains
 
 One placement in four still leaves two tracks at the route stage, now at
 the partial gcell columns beside the IMEM stack and in the IMEM0 channel.
-The router reports them as edges with free tracks beside them (GRT-9010),
-and detailed routing closes them. The flow's own seed routes without
+The router reports them as edges with free tracks beside them, and
+detailed routing closes them. The flow's own seed routes without
 overflow on the RTL of commits 89af1c1 and 1eb66f8, but a change of the RTL
 can move the result to another placement of that spread. Sign-off's drop
 check was not run on the new grid, and its figures rest on OpenROAD's
@@ -269,9 +269,9 @@ layer, and the canyon adjustment of 0.05, rounded down, leaves three: it
 holds back a quarter, against one track in fifteen in a full column. The
 nets that leave the IMEM0 channel's west end turn south there. The router's
 extra rounds ended at the 17th with one track over in that column and a free
-track in each full column beside it. Fifty rounds without the early end
-(``-congestion_iterations 50``, and ``-early_end 0``) ended the same on the
-same database.
+track in each full column beside it. A route bounded at fifty rounds, and
+one with the router's early end turned off, ended the same on the same
+database (``tools/README.rst``, Global route).
 
 The other placements of release 2.2's flow put their overflow in the same
 kind of column: beside the IMEM stack (482.40 and 1267.20 um) and at the

@@ -314,7 +314,7 @@ Metal2 or Metal4 guides cross a canyon's south end.
      - the mouth bands had kept rails, so the TopMetal1 straps made via stacks there; 217 (west) and 244 (east) nets cross the south ends
 
 In the final layout the one remaining track lies on a gcell edge that still
-has free tracks (the router's GRT-9010), where the lower X bank pair's
+has free tracks, as the router reports it, where the lower X bank pair's
 channel opens east beside a TopMetal1 strap's via stack. The routing stage
 runs without ``ROUTE_ALLOW_CONGESTION``, and detailed routing ends with 0
 violations. The target of no overflow at all is missed by that one track.
