@@ -269,7 +269,7 @@ macro columns and two such canyons then make the die 1,753.44 um wide, and at
 1.3:1 it is 1,346.94 um tall, 2,361,800 um\ :sup:`2` against the goal of
 2,367,000 um\ :sup:`2`. A margin of 10% would need 69.0 um and an outline
 over the goal. Revision B0 stands the IMEM stack with its west edge on the
-global router's 7.2 um gcell grid, 1.92 um west of the centre, which gives
+global router's 7.2 um gcell grid, 2.08 um west of the centre, which gives
 the west canyon 65.76 um and the east one, which carries more, 69.92 um
 (Revision B0, change 6).
 

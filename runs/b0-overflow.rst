@@ -287,11 +287,13 @@ Fix
 ~~~
 
 The IMEM stack's west edge stands on the gcell edge at 482.40 um, 1.92 um
-west of the centre (``flow/macros.tcl``, commit 056face). No partial column
-lies beside the stack on the west. On the east the stack keeps 0.32 um of
-the gcell column at 1260.00 um, which holds no track, and the east canyon
-takes the rest of its width: the canyons are 65.76 um (west) and 69.92 um
-(east) wide, with nine full gcell columns each, as before.
+west of its old place and 2.08 um west of the centre (``flow/macros.tcl``,
+commit 056face). No partial column lies beside the stack on the west. On the
+east the stack leaves 0.32 um of the gcell column at 1260.00 um free, which
+holds no track, and the east canyon takes the rest of its width: the
+canyons are 65.76 um (west) and 69.92 um (east) wide, with nine full gcell
+columns each between the stack and the bank column's partial edge column
+(the east canyon had eight and a partial one beside the stack).
 
 Results
 ~~~~~~~
